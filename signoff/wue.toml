@@ -1,0 +1,32 @@
+include = "signoff/wue.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/wue/base/1_synth.v"
+odb = "build/flow/results/asap7/wue/base/6_final.odb"
+gds = "build/flow/results/asap7/wue/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wue.sdc"]
+vars = { WUE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wue.sdc"]
+vars = { WUE_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+
+[power]
+workload = "test=workload"
