@@ -24,7 +24,7 @@ miss in the last column.
    * - DR-2
      - With the hold of DR-1, rows 0, 2, 2, 1 accepted at edges 0, 1, 4, 5 write row 1 nine cycles after acceptance.
      - high
-     - grad_ready is registered and high only when no accepted beat will wait behind a held head.
+     - grad_ready is registered and high only when every beat left in the skid buffer is certain to issue in time. The pipeline model showed that the first form of the rule (low only behind a held head) still writes a partial 9 cycles after acceptance: rows 0, 2, 0 at edges 0, 1, 2, where row 2 takes the write edge that the second row 0 needs. The rule therefore also compares the offered grad_row.
      - accumulate pipeline model (8-cycle bound as an invariant); RTL assertion on every accepted partial in every bench run
    * - DR-3
      - A reset of one domain alone restarts a pass (core reset against a stale request toggle) or lets the core capture default operands (cfg reset in mid-pass).
@@ -59,8 +59,8 @@ miss in the last column.
    * - DR-9
      - At LANES = 2 bank parity per cycle gives one row in three cycles and a 10-cycle accumulate latency.
      - medium
-     - Bank parity counts row slots, one cycle at 4 lanes and two at 2 lanes.
-     - accumulate pipeline model at LANES = 2
+     - The pipeline model showed that a two-cycle row slot cannot hold the 8-cycle bound in accumulate, because a lone beat can wait three cycles for its read edge and then miss its write slot. The accumulate pipeline keeps four adder slices and a one-cycle slot at either lane count, and only the update lanes would share two cycles per row at LANES = 2.
+     - accumulate pipeline model (two-cycle slot variant, which must fail the bound)
    * - DR-10
      - The starting utilization measured before the scan-flop swap and the taps reads 57.9% at the first placement.
      - medium

@@ -215,12 +215,14 @@ earlier ones. A partial for a row may be sent at any distance after an earlier
 one for the same row, including the next cycle, and the result is the same.
 
 grad_ready is a registered output. It is 0 outside accumulate mode, while a
-mode change is pending and while the core is in reset. It may also be 0 for a
-cycle to keep the pipeline within its latency bound. When consecutive partials
-alternate between even and odd rows, and a row does not recur within two
-cycles of its last acceptance, grad_ready stays 1 and one partial is taken in
-every cycle. grad_valid may be dropped at any time, and grad_row and grad_data
-are read only at a transfer.
+mode change is pending, while the core is in reset and in the first cycle after
+accumulate mode is entered. It may also be 0 for up to three cycles in a row to
+keep the pipeline within its latency bound. Once partials have been taken at
+three consecutive edges, each of the other bank from the one before and of a
+different row from the one two edges before, grad_ready is 1 for the next edge.
+A stream that keeps this pattern with grad_valid held at 1 therefore transfers
+one partial in every cycle from its third partial on. grad_valid may be dropped
+at any time, and grad_row and grad_data are read only at a transfer.
 
 Every accepted partial is written to its gradient bank within 8 cycles of its
 acceptance. This bound is internal and is held by an assertion in the RTL and
