@@ -2,7 +2,7 @@ include = "signoff/wue.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/wue/base/1_synth.v"
+synth = "build/flow/results/asap7/wue/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/wue/base/6_final.odb"
 gds = "build/flow/results/asap7/wue/base/6_final.gds"
 
@@ -30,3 +30,9 @@ reason = "scan flops are swapped in and chains stitched by placement after synth
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin is sampled by a two-stage synchronizer in both clock domains, and in shift the pins are timed inputs"
