@@ -486,4 +486,4 @@ Latency figures
    * - accumulate, accepted partial to gradient-bank write
      - at most 8 cycles
    * - UPDATE_OVERHEAD
-     - set by the update pipeline, see the plan
+     - 20 cycles
