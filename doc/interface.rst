@@ -289,7 +289,7 @@ exactly one cycle. A transfer completes at the edge where cfg_req and cfg_ack
 are both 1. The block raises cfg_ack in the cycle after the edge at which it
 first sees cfg_req = 1 with cfg_ack = 0, so each access takes two cycles and the
 host may hold cfg_req at 1 for back-to-back accesses. A write takes effect at
-its completing edge. cfg_rdata is valid while cfg_ack is 1 and 0 otherwise.
+its completing edge. cfg_rdata is valid while cfg_ack is 1 for a read, and 0 otherwise.
 cfg_ack is 0 while clk_cfg's domain is in reset.
 
 .. list-table::
@@ -372,6 +372,10 @@ update and drain, it is when the pass has ended and the block is in idle.
 busy then falls and done rises. The core takes up a request only while no
 update or drain pass is running, so operands of a running pass never change.
 
+A flag that is set by an event at the same edge as a write of 1 clears it
+stays set. After either reset, STATUS reads mode 0 until the core's first
+status word has crossed, and after a cfg reset next_row reads 0 until then.
+
 A write to MODE, SEED, STEP, BETA or LR while busy is 1 is refused: the
 register keeps its old value and refused is set. A MODE write with a code above
 4 is refused the same way, and so is a MODE write while core_reset is 1.
@@ -415,7 +419,9 @@ drain_valid are 0 and weight_rsp_valid is 0. Partials and fill beats accepted
 but not yet written when the core reset is asserted are lost. A core reset in
 an update pass stops it after the last row whose write had started, and no row
 is partly updated. A core reset while a MODE request is outstanding ends the
-request: busy falls, done stays 0 and aborted is set.
+request: busy falls, done stays 0 and aborted is set. This includes a request
+whose mode was already entered but whose completion had not yet reached
+clk_cfg.
 
 While clk_cfg's domain is in reset, cfg_ack is 0 and no register access is
 accepted. A cfg reset does not start, stop or alter a pass, and a request that
@@ -487,3 +493,5 @@ Latency figures
      - at most 8 cycles
    * - UPDATE_OVERHEAD
      - 20 cycles
+   * - MODE write accepted to busy falling, for idle, accumulate and fill with no transfer in flight
+     - 10 to 12 cycles of clk_cfg

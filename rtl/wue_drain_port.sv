@@ -117,12 +117,10 @@ module wue_drain_port (
     end
   end
 
+  // no reset here: a beat taken at the edge that starts the core reset still
+  // counts in next_row
   always_ff @(posedge clk) begin
-    if (rst) begin
-      row_done <= 1'b0;
-    end else begin
-      row_done <= take;
-    end
+    row_done <= take;
   end
 
 endmodule
