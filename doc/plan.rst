@@ -1,9 +1,135 @@
 Design plan
 ===========
 
-This is the implementation plan of ``wue``. The port and register behaviour is
-in the interface specification (``doc/interface.rst``). This document gives the
-units, their internal interfaces and the pipelines.
+``wue`` is one flat ASAP7 block clocked at 850 MHz (clk_core, 1.176 ns), with a
+register port on its own 250 MHz clock (clk_cfg). It holds 512 rows of four
+parameters in six single-port macros: two fakeram_256x128 for the FP32
+gradients and four fakeram_256x64 for the BF16 weights and moments, each pair
+split into an even and an odd bank by row bit 0. The behaviour at the ports
+and registers is given in the interface specification. This plan gives the
+units and their pipelines, the clocking, the floorplan and the budgets from
+which the main sizes follow.
+
+Size
+----
+
+The first synthesis of the complete RTL at LANES = 4 gave 63,600 cells and
+6,951 flops (8,289 um2 of standard cells after the scan swap), against the
+planning estimate of about 50,000 cells. The difference is in the update
+lanes, 10,582 cells each against 6,500 planned, because every lane holds three
+FP32 adders' worth of pipelined arithmetic (two adds, two products, two
+rounders) and an eight-round random generator with its own operand copies.
+The accumulate unit is 10,593 cells. The block is therefore 27% over its cell
+estimate with LANES set to 4, and well inside the ceiling of 100,000 in the
+specification's limits. LANES = 2 was not built: the accumulate pipeline must
+keep a one-cycle row slot to hold its latency bound, and a two-lane update
+datapath is a different pipeline rather than a parameter of this one.
+
+Budgets
+-------
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup
+uncertainty and 5% derates. The macros have only a typical view and carry a
+10% derate, so the SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - budget
+   * - register to register
+     - 1.176 less 0.035 uncertainty, flop overhead and derate
+     - about 1.0 ns of logic
+   * - gradient input to first register
+     - 1.176 less 0.470 input delay less 0.035
+     - about 0.64 ns
+   * - fill input to first register
+     - 1.176 less 0.590 less 0.035
+     - about 0.52 ns
+   * - last register to weight response
+     - 1.176 less 0.530 output delay less 0.035
+     - about 0.55 ns
+   * - last register to drain output
+     - 1.176 less 0.590 less 0.035
+     - about 0.49 ns
+   * - SRAM read to capture register
+     - 1.176 less 0.035 less 0.240 (0.218 clock to output with 10% derate)
+     - about 0.87 ns
+   * - add and forward loop
+     - three stages fixed by the same-row return
+     - about 3.0 ns
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edge north. The starting utilization of 54%
+is taken after the scan-flop swap and the taps, before any repair, so the
+floorplan stage computes it from the netlist that it reads: 8,289 um2 of
+standard cells with 6,951 scan flops, about 117 um2 of taps and 5,618 um2 of
+macros give a core of 230.58 x 113.13 um (26,085 um2, 53.8%) inside a die of
+234.90 x 117.45 um. The core inset of 2.16 um is a multiple of both the row
+height and the M4 pitch.
+
+The macros stand upright and flush with the south core edge in two groups
+whose pin edges face a logic channel. The weight over moment stacks of the
+even (MY) and odd (R0) banks face the weights and moments channel, which holds
+the bank multiplexers and the port data paths. The gradient macros, even (MY)
+and odd (R0), face the gradient channel, which holds the accumulate unit. The
+update lanes fill the west part of the core, and the register file and reset
+synchronizers sit at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x of lower left (um)
+     - orientation
+   * - weights and moments, even
+     - 93.852
+     - MY
+   * - weights and moments, odd
+     - 140.562
+     - R0
+   * - gradients, even
+     - 161.298
+     - MY
+   * - gradients, odd
+     - 210.978
+     - R0
+
+Pins
+~~~~
+
+The north edge carries the four data interfaces of the tile, 493 pins on M5
+and M7, in the tile's order from west to east: fill (139), drain (139), weight
+read (76) and gradient (139). Each interface starts with its valid, ready and
+row bits (the weight interface also with weight_rsp_valid), followed by its
+data lane by lane in ascending bit order. For fill and drain, lane ``l`` is
+bits ``16l`` to ``16l+15`` followed by bits ``64+16l`` to ``64+16l+15``.
+Pins alternate between M5 and M7 at a 0.384 um pitch, and the gradient pins
+at 0.192 um so that they lie over the gradient channel. The west edge carries
+95 pins on M4 and M6: the register port with clk_cfg in the upper part,
+clk_core at mid-height, and resets and test ports in the lower part. No signal
+leaves the south or east edge.
+
+Power
+~~~~~
+
+One 0.7 V domain (VDD, VSS). M1 and M2 rails follow the rows, M5 and M6 straps
+cross the core and the macros, and M7 straps join them to M8 and M9, whose
+straps are the block pins. The macros draw 38 mW together (9 mW for each
+256x128, 5 mW for each 256x64), and the logic is expected near that again. The
+static drop is limited to 2% of the supply (14 mV) on each rail.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps with LVT first, so flops, clock buffers, ties and hold buffers
+are LVT, and ABC chooses logic cells from LVT, RVT and SLVT. Leakage recovery
+on the routed database then swaps cells to RVT by slack, to reach the product
+mix of at most 32% SLVT and at least 30% RVT of all standard cells except
+taps, fill and decap, with setup and hold met at both corners.
 
 Units
 -----
@@ -86,3 +212,11 @@ that ends the cycle:
 The top selects the client of each bank pair by mode. A read sampled at edge
 ``k`` is in rdata during the cycle from ``k`` to ``k+1`` and in rdata_q from
 ``k+1`` to ``k+2``.
+
+.. include:: accumulate.rst
+
+.. include:: update.rst
+
+.. include:: control.rst
+
+.. include:: top_level.rst
