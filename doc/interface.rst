@@ -356,7 +356,7 @@ Other offsets read as 0 and ignore writes. Unused bits of MODE read as 0.
      - a core reset ended an outstanding request; sticky, cleared by writing 1
    * - [7]
      - core_reset
-     - the core is in reset, as seen from clk_cfg
+     - the core is in reset as seen from clk_cfg, or its first status word since that reset has not yet arrived
    * - [24:16]
      - next_row
      - the next row that an update or drain pass will take; after an interrupted pass, the first row not written
@@ -373,8 +373,9 @@ busy then falls and done rises. The core takes up a request only while no
 update or drain pass is running, so operands of a running pass never change.
 
 A flag that is set by an event at the same edge as a write of 1 clears it
-stays set. After either reset, STATUS reads mode 0 until the core's first
-status word has crossed, and after a cfg reset next_row reads 0 until then.
+stays set. After a cfg reset STATUS reads mode 0 and next_row 0 until the core's next
+status word has crossed. After a core reset the mode and next_row fields are
+current once core_reset reads 0.
 
 A write to MODE, SEED, STEP, BETA or LR while busy is 1 is refused: the
 register keeps its old value and refused is set. A MODE write with a code above

@@ -232,9 +232,18 @@ module wue_accumulate (
     end
   end
 
+  // judged only once a reset has been applied, because flops start random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // accept to bank write within 8 cycles
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       if (write) begin
         assert (edge_count + 1 - write_accepted <= 8) else $error("partial written %0d cycles after acceptance", edge_count + 1 - write_accepted);
       end

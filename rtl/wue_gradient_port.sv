@@ -92,8 +92,17 @@ module wue_gradient_port (
   end
 
 `ifndef SYNTHESIS
+  // judged only once a reset has been applied, because flops start random
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(keep_head & second_valid & accept)) else $error("gradient skid buffer overflow");
     end
   end

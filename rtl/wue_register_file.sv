@@ -38,6 +38,8 @@ module wue_register_file (
   logic        copy_ack;
   logic [2:0]  copy_mode;
   logic [8:0]  copy_next_row;
+  logic        status_current;
+  logic        core_in_reset;
   logic        acknowledge;
   logic [31:0] read_register;
   logic        start_access;
@@ -84,15 +86,29 @@ module wue_register_file (
     end
   end
 
+  // A core reset leaves the copy of the status word stale until the core has
+  // sent its first word afterwards, so STATUS keeps reporting the core in
+  // reset until then. next_row is otherwise read from before the last rows
+  // of an interrupted pass.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      status_current <= 1'b0;
+    end else if (capture) begin
+      status_current <= 1'b1;
+    end
+  end
+
+  assign core_in_reset = core_reset || !status_current;
+
   // register port
   assign start_access = cfg_req && !acknowledge;
   assign write = cfg_req && acknowledge && cfg_write;
   assign mode_write = write && cfg_addr == MODE;
   assign operand_write = write && (cfg_addr == SEED || cfg_addr == STEP || cfg_addr == BETA || cfg_addr == LR);
-  assign mode_accept = mode_write && !busy && !core_reset && cfg_wdata[2:0] <= 3'd4;
+  assign mode_accept = mode_write && !busy && !core_in_reset && cfg_wdata[2:0] <= 3'd4;
   assign refuse = (mode_write && !mode_accept) || (operand_write && busy);
 
-  assign status_word = {7'd0, copy_next_row, 8'd0, core_reset, aborted, refused, done, busy, copy_mode};
+  assign status_word = {7'd0, copy_next_row, 8'd0, core_in_reset, aborted, refused, done, busy, copy_mode};
 
   always_comb begin
     case (cfg_addr)

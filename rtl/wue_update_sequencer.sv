@@ -202,7 +202,16 @@ module wue_update_sequencer #(
 `ifndef SYNTHESIS
   initial assert (LANES == 4);
 
-  assert property (@(posedge clk) rst || !start || (even_slot && !active));
+  // judged only once a reset has been applied, because flops start random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) !reset_seen || rst || !start || (even_slot && !active));
 `endif
 
 endmodule

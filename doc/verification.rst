@@ -58,9 +58,9 @@ Resets in traffic
 -----------------
 
 A beat is written within 8 cycles of its acceptance and a reset takes effect
-two to three cycles after its pin changes. A gradient or fill beat accepted
-more than 6 cycles before rst_core_n falls must therefore reach its bank. A
-later one may be lost, and the testbench then keeps both possible states of
+two to three cycles after its pin changes. A gradient or fill beat accepted at
+least 7 edges before rst_core_n falls must therefore reach its bank. A later
+one may be lost, and the testbench then keeps both possible states of
 its row and accepts whichever is drained or read. Traffic near a reset uses
 distinct rows, so that each row has at most two possible states. A weight
 response due more than two cycles after the pin falls may be missing. After
@@ -80,7 +80,7 @@ Runs
    * - ``+test=workload``
      - fill of all rows, 2,048 partials on alternating rows with grad_valid held high and weight reads, two update passes, each drained with drain_ready held high. Every value is compared. One beat must be accepted in every cycle of the steady window and one drain beat in every cycle after the first. Prints ``FIGURE accumulate_mparams_per_s`` and ``FIGURE update_mparams_per_s``.
    * - ``+test=returns +seed=21 +phase=0``
-     - the generated returns case, then a testbench trace with same-row returns at distances 1 to 6 by beats and by idle cycles, the review's held-issue patterns, the accumulate pipeline cases and random returns. Two lanes carry small integers, which add exactly, and in the other two the moments cancel the upper half of each sum (BETA = 1.0), so a lost, doubled or misordered partial shows in the drained moments.
+     - the generated returns case, then a testbench trace with same-row returns at distances 1 to 6 by beats and by idle cycles, the held-issue patterns of DR-1 and DR-2, the accumulate pipeline cases and random returns. Two lanes carry small integers, which add exactly, and in the other two the moments cancel the upper half of each sum (BETA = 1.0), so a lost, doubled or misordered partial shows in the drained moments.
    * - ``+test=returns +seed=21 +phase=1``
      - the same with the traffic started one cycle later, which gives the other slot phase
    * - ``+test=specials``
@@ -102,16 +102,16 @@ Runs
    * - ``+test=reset_sweep +kind=both``
      - the same with both resets together
 
-Each run also takes ``+seed`` and ``+cfg_phase_ns``. The list in the design
-description gives each run a different clk_cfg phase.
+Each run also takes ``+seed`` and ``+cfg_phase_ns``, and the run list varies
+the clk_cfg phase between runs.
 
 Not checked
 -----------
 
 - The acceptance edges of the accumulate pipeline cases are not checked, only
   the sums. grad_ready is checked cycle by cycle only in the steady stream of
-  the workload run. The 8-cycle bound from acceptance to bank write is internal and is
-  held by the assertion in the RTL.
+  the workload run. The 8-cycle bound from acceptance to bank write is
+  internal and is held by the assertion in the RTL.
 - The specification gives no latency from a fill beat to its bank write. The
   testbench assumes the 8 cycles of the gradient port when it decides which
   fill beats a core reset may cut short.
