@@ -207,6 +207,22 @@ def specials_lane(rng, recipe, row, lane):
     elif recipe == "product_extremes":
         m = rng.choice([0x0080, 0x8080, 0x0100, 0x00FF, 0x7F7F, 0x4000, 0xC000])
         partials = [random_fp32(rng, -10, 10)] * rng.getrandbits(1)
+    elif recipe == "nan_product":
+        m = rng.choice([0x7FC0, 0xFFC1])
+        partials = [random_fp32(rng, -10, 10)]
+    elif recipe == "infinite_product":
+        m = rng.choice([0x7F80, 0xFF80])
+        partials = [random_fp32(rng, -10, 10)]
+    elif recipe == "nan_gradient":
+        partials = [rng.choice([0x7FC00000, 0xFF800001])]
+    elif recipe == "infinite_gradient":
+        partials = [rng.choice([0x7F800000, 0xFF800000])]
+    elif recipe == "nan_weight":
+        w = rng.choice([0x7FC0, 0xFF81])
+        partials = [random_fp32(rng, -10, 10)]
+    elif recipe == "infinite_weight":
+        w = rng.choice([0x7F80, 0xFF80])
+        partials = [random_fp32(rng, -10, 10)]
     elif recipe == "round_carry":
         # the low half plus rm carries, into the exponent or to infinity
         m = 0x0000
@@ -226,6 +242,12 @@ SPECIALS_RECIPES = [
 ]
 
 
+# rows 0 to 5 put each special operand of both adds into every lane
+DIRECTED_SPECIALS = [
+    "nan_product", "infinite_product", "nan_gradient", "infinite_gradient", "nan_weight", "infinite_weight",
+]
+
+
 def build_specials():
     rng = random.Random(2002)
     scenario = Scenario("specials")
@@ -233,7 +255,11 @@ def build_specials():
     for row in range(ROWS):
         moments, weights, lanes = [], [], []
         for lane in range(LANES):
-            m, w, partials = specials_lane(rng, rng.choice(SPECIALS_RECIPES), row, lane)
+            if row < len(DIRECTED_SPECIALS):
+                recipe = DIRECTED_SPECIALS[row]
+            else:
+                recipe = rng.choice(SPECIALS_RECIPES)
+            m, w, partials = specials_lane(rng, recipe, row, lane)
             moments.append(m)
             weights.append(w)
             lanes.append(partials)
