@@ -15,7 +15,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out build/signoff/mutants
 
 model-check:
 	$(PYTHON) model/test_model.py

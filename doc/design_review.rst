@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second set of cases was worked through the
-plan afterwards. Each row gives the failing case, its severity, the change made
+plan afterwards (rows SR), and the testbench found one more fault in the RTL
+(row BR). Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering test that fails is listed as a
 miss in the last column.
 
@@ -20,7 +21,7 @@ miss in the last column.
      - Row 6 accepted at edge 0 issues at its read edge 2. Row 6 again, accepted at 3, would issue at 4 while the first sum is still in the adder, add to the stale bank word and lose the first partial.
      - high
      - A row whose sum is in flight, in the adder stages too, issues only when that sum has reached S, and takes it from S, W1 or W2.
-     - accumulate pipeline model; bench run ``returns`` (distances 1 to 6, both slot phases)
+     - accumulate pipeline model; bench runs ``returns`` at phase 0 and 1 (distances 1 to 6, the held-issue patterns)
    * - DR-2
      - With the hold of DR-1, rows 0, 2, 2, 1 accepted at edges 0, 1, 4, 5 write row 1 nine cycles after acceptance.
      - high
@@ -30,32 +31,32 @@ miss in the last column.
      - A reset of one domain alone restarts a pass (core reset against a stale request toggle) or lets the core capture default operands (cfg reset in mid-pass).
      - high
      - Four-phase request with holding registers; the core acts only on a request seen to rise after both sides of the crossing left reset.
-     - mode protocol model; bench run ``resets``
+     - mode protocol model; bench runs ``core_reset``, ``cfg_reset`` and ``reset_sweep`` (core, cfg, both)
    * - DR-4
      - An asynchronous reset assertion reaches the address flop of a macro write but not its write enable, so word 0 is overwritten.
      - high
      - Each reset is asserted and released through a two-stage synchronizer in each domain and timed like data.
-     - bench run ``resets`` (bank contents checked after a core reset in mid-traffic); timing sign-off of the reset paths
+     - bench runs ``core_reset`` and ``reset_sweep`` (every row checked after core resets in mid-traffic); the reset synchronizers are timed like data in sign-off
    * - DR-5
      - Gradient banks never reach a known value, and a core reset in mid-update leaves rows with g cleared but m and w old.
      - medium
      - Each fill beat writes zeros to its gradient word. The update writes m', w' and g on one edge, and STATUS gives the next row.
-     - bench runs ``workload`` and ``resets``
+     - bench runs ``workload`` (fill before accumulate) and ``core_reset`` (three resets in mid-update, split checked by next_row)
    * - DR-6
      - A STEP write during an update is captured before row k or k+1, and a STATUS read just after MODE = update still shows busy 0 and done 1.
      - medium
      - busy is set on the clk_cfg side when the MODE write is accepted, and operand and MODE writes while busy are refused and flagged.
-     - bench run ``registers``
+     - bench run ``registers`` (writes while busy, STATUS in every clk_cfg cycle after a MODE write)
    * - DR-7
      - STATUS bits synchronized one by one can be read as busy 0 with done 0 at the end of a pass.
      - medium
      - STATUS crosses as one word by the qualified scheme.
-     - crossings sign-off check; bench run ``registers`` (STATUS polled through pass ends)
+     - bench runs ``registers`` and ``reset_sweep`` (STATUS polled through pass ends and resets); the crossings sign-off check has not run yet
    * - DR-8
      - A weight read accepted in the cycle of a MODE = update write collides with the sweep's first read of the weight bank.
      - medium
      - A mode change waits until every accepted weight request has read its bank, and weight_req_ready falls once a change is pending.
-     - mode protocol model; bench run ``weights``
+     - mode protocol model; bench run ``weights`` (a read in every cycle across each mode change)
    * - DR-9
      - At LANES = 2 bank parity per cycle gives one row in three cycles and a 10-cycle accumulate latency.
      - medium
@@ -65,19 +66,24 @@ miss in the last column.
      - The starting utilization measured before the scan-flop swap and the taps reads 57.9% at the first placement.
      - medium
      - 54% is measured after the scan swap and tap insertion, before repair, and the floorplan script takes the flop count from the netlist.
-     - floorplan check in CI
+     - floorplan check in CI (53.8% after the scan swap and taps)
    * - SR-1
      - After a cfg reset in mid-update, a new MODE write is accepted and the core captures default beta, lr and seed into the holding registers that the pass is using.
      - high
      - The core takes up a request only while no update or drain pass runs, and reports completion only for the request it took up.
-     - mode protocol model; bench run ``reviewcases``
+     - mode protocol model; bench run ``cfg_reset`` (MODE = idle after a cfg reset in mid-update, drained results checked)
    * - SR-2
      - A core reset during a request leaves busy set, so every later MODE write is refused until a cfg reset.
      - high
      - The clk_cfg side clears busy and sets aborted when it sees the core reset, and refuses MODE writes while the core is in reset.
-     - mode protocol model; bench run ``reviewcases``
+     - mode protocol model; bench run ``core_reset`` (three resets during an update request, then a new request completes)
    * - SR-3
      - A gradient or fill stream with valid held high keeps beats in flight forever, so a mode change never completes.
      - high
      - grad_ready and fill_ready fall as soon as the core takes up a request, until the new mode is entered.
-     - mode protocol model; bench run ``reviewcases``
+     - mode protocol model; bench run ``weights`` (changes with grad_valid and fill_valid held high)
+   * - BR-1
+     - After a core reset stops an update pass, the first STATUS read that shows core_reset 0 can carry a next_row from before the last rows of the pass, because the status word had not crossed since.
+     - medium
+     - STATUS.core_reset stays 1 until the core's first status word after the reset has arrived.
+     - bench run ``core_reset`` (two reads of next_row 40 cycles apart must agree)

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+``wue`` is delivered as a hard block for the training accelerator die, which
+carries 64 instances, one abutting the north edge of each matrix tile. This
+note gives what the chip integrator needs beyond the interface specification.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+build/views/. None of them is kept in the repository, because each is built
+from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - wue.gds
+     - standard cells as instances, macros as the kit's abstracts
+   * - abstract
+     - wue.lef
+     - pins on M5 and M7 (north) and M4 and M6 (west), obstructions up to M7, supply pins on the M9 straps
+   * - timing
+     - wue_slow.lib, wue_fast.lib
+     - one corner per file, each written in a session of its own, from constraints without a driving cell
+   * - netlist
+     - wue.v
+     - the routed netlist, scan chains stitched
+   * - parasitics
+     - wue_slow.spef, wue_fast.spef
+     - extracted from the routed layout
+   * - constraints
+     - wue_func.sdc, wue_shift.sdc
+     - the block's constraints by mode
+   * - cell counts
+     - vt_mix.txt
+     - standard cells by threshold voltage before and after leakage recovery
+
+Abutment and pins
+-----------------
+
+The tile abuts the whole north edge. Its pins follow the order of the plan
+(fill, drain, weight read, gradient from west to east), so that the tile's
+router can reach them without crossing. The west edge carries the clocks,
+resets, register port and scan. The south and east edges carry no signals,
+so neighbouring blocks may abut there. Signals use M1 to M7 and leave M8 and
+M9 to the chip's power grid.
+
+Clocks and resets
+-----------------
+
+clk_core (1.176 ns) and clk_cfg (4.0 ns) are asynchronous to each other. Both
+enter at the west edge. Port budgets are counted from the mean clock arrival
+at the block's port registers, so the chip's clock tree must deliver clk_core
+to the pin with the latency that the timing views state. Both resets are
+asynchronous pins, sampled by synchronizers in each clock domain, and must be
+held for at least 32 ns.
+
+Test
+----
+
+Scan uses 8 chains on clk_core and 1 on clk_cfg, scan_in[8:0] to
+scan_out[8:0], with scan_en and test_mode held at 1 during shift and both
+clocks at 10 ns in phase. Chains are built from SDFH flops, whose QN output
+inverts, so the parity of each chain is part of the scan description that the
+flow writes (reports/.../scan_chains.rpt).
+
+Power
+-----
+
+One 0.7 V domain with VDD and VSS pins on the M9 straps. The static drop inside
+the block is limited to 2% of the supply (14 mV) per rail, and the chip's own
+drop to the M9 pins comes on top of it.
