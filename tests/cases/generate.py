@@ -217,6 +217,20 @@ def specials_lane(rng, recipe, row, lane):
         partials = [rng.choice([0x7FC00000, 0xFF800001])]
     elif recipe == "infinite_gradient":
         partials = [rng.choice([0x7F800000, 0xFF800000])]
+    elif recipe == "opposed_infinities":
+        sign = rng.getrandbits(1)
+        m = (sign << 15) | 0x7F80
+        partials = [((1 - sign) << 31) | 0x7F800000]
+    elif recipe == "infinity_against_largest":
+        sign = rng.getrandbits(1)
+        m = (sign << 15) | 0x7F80
+        partials = [((1 - sign) << 31) | 0x7F7FFFFF]
+    elif recipe == "opposed_weight":
+        # m' keeps the sign of m, so the weight add meets w against an infinite step of the other sign
+        sign = rng.getrandbits(1)
+        m = (sign << 15) | 0x7F80
+        w = (sign << 15) | 0x7F80
+        partials = [random_fp32(rng, -10, 10)]
     elif recipe == "nan_weight":
         w = rng.choice([0x7FC0, 0xFF81])
         partials = [random_fp32(rng, -10, 10)]
@@ -242,9 +256,10 @@ SPECIALS_RECIPES = [
 ]
 
 
-# rows 0 to 5 put each special operand of both adds into every lane
+# rows 0 to 8 put each special operand of both adds into every lane
 DIRECTED_SPECIALS = [
     "nan_product", "infinite_product", "nan_gradient", "infinite_gradient", "nan_weight", "infinite_weight",
+    "opposed_infinities", "infinity_against_largest", "opposed_weight",
 ]
 
 
@@ -289,8 +304,9 @@ def build_specials():
         )
     ] + [
         "moment:tie_up", "moment:tie_down", "moment:cancel_to_zero", "moment:overflow", "moment:nan_input",
-        "moment:inf_input", "moment:minus_zero", "moment:tiny_flushed",
+        "moment:inf_input", "moment:inf_minus_inf", "moment:minus_zero", "moment:tiny_flushed",
         "weight:tie_up", "weight:tie_down", "weight:overflow", "weight:nan_input", "weight:inf_input",
+        "weight:inf_minus_inf",
         "weight:subnormal_input",
         "product:underflow", "product:overflow", "product:nan", "product:subnormal_input",
         "round:carry_exponent", "round:to_infinity", "round:nan", "round:infinity",
