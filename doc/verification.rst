@@ -105,6 +105,27 @@ Runs
 Each run also takes ``+seed`` and ``+cfg_phase_ns``, and the run list varies
 the clk_cfg phase between runs.
 
+Mutants
+-------
+
+The sign-off draw of 30 mutants over all modules is caught 27 times and the
+draw of 20 in control logic 18 times. Survivors 22 and 28, in the NaN and
+infinity detection of the update adders, were caught once the specials case
+added opposed infinities to both adds of every lane (rows 6 to 8). The three
+that survive show at no port:
+
+- a read-pending bit of the moment banks stuck at 1 only keeps the pair's
+  clock gate open and reloads a capture register that both consumers sample
+  one edge after the read, where its value is unchanged;
+- a test enable stuck at 1 on the gradient banks' clock gate only clocks the
+  macros in idle cycles, whose outputs no consumer samples;
+- a reset value of 1 on the status row flag of the mode control only asks for
+  a status word that every reset already sends.
+
+Of the control draw, a read-pending inversion in the gradient banks' gate
+enable and a fill busy stuck at 0 in the mode change survive. They are within
+the bar and have not been analysed further.
+
 Not checked
 -----------
 
