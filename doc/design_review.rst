@@ -51,7 +51,7 @@ miss in the last column.
      - STATUS bits synchronized one by one can be read as busy 0 with done 0 at the end of a pass.
      - medium
      - STATUS crosses as one word by the qualified scheme.
-     - bench runs ``registers`` and ``reset_sweep`` (STATUS polled through pass ends and resets); the crossings sign-off check has not run yet
+     - bench runs ``registers`` and ``reset_sweep`` (STATUS polled through pass ends and resets); the crossings sign-off check (qualified scheme, passed on the placed database of run place_2)
    * - DR-8
      - A weight read accepted in the cycle of a MODE = update write collides with the sweep's first read of the weight bank.
      - medium
