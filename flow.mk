@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan flow-checks
+.PHONY: synth floorplan place cts route final views signoff ci-flow check-floorplan flow-checks
 
 synth:
 	$(ORFS) synth
@@ -30,6 +30,38 @@ route:
 
 final:
 	$(ORFS) final
+
+# hand-off views
+# Each corner's Liberty and SPEF are written in a session of their own,
+# because a session with both corners gives the fast model slow delays.
+VIEWS = $(CURDIR)/build/views
+VIEWS_ENV = WUE_RESULTS=$(FLOW_RESULTS) WUE_VIEWS=$(VIEWS) WUE_SDC=$(CURDIR)/constraints/wue.sdc \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_OPENROAD = openroad -threads 8 -no_init -no_splash -exit $(CURDIR)/flow/views.tcl
+
+views:
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wue.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wue.v
+	$(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views.log 2>&1
+	for corner in slow fast; do \
+		WUE_CORNER=$$corner $(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# sign-off
+# Rebuilds the block from its sources, then runs the sign-off command and
+# the project's own checks, and fails if either fails.
+signoff:
+	rm -rf $(FLOW_WORK) $(VIEWS)
+	$(ORFS) finish
+	$(MAKE) --no-print-directory views
+	status=0; \
+	signoff run signoff/wue.toml || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+	fi; \
+	exit $$status
 
 # CI stops after global placement, which is enough to hold the constraints,
 # the floorplan and the scan chains.

@@ -40,7 +40,11 @@ if {$wue_mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with WUE_NO_DRIVERS set, because
+# write_timing_model counts the clock port's driver into every arc.
+if {![info exists ::env(WUE_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -126,7 +130,10 @@ set_input_delay {*}$cfg_outside -min 0 -add_delay $reset_inputs
 if {$wue_mode ne "shift"} {
     # asynchronous reset pins, caught by the first synchronizer stage
     set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
-    # no hold relation to either clock at an asynchronous pin
+}
+if {$wue_mode eq "func"} {
+    # no hold relation to either clock at an asynchronous pin, while the
+    # flow keeps it so that the shift mode's hold at these pins is repaired
     set_false_path -hold -from $reset_inputs
 }
 

@@ -4,3 +4,6 @@ place_1,uncommitted: first complete RTL and first constraints,detailed placement
 synth_2,uncommitted: RTL with the mode control edit,synthesis,,,,,,8289
 place_2,uncommitted: RTL with the mode control edit and corrected constraints,detailed placement,0.078,0.0,-0.008,0,,8059
 cts_1,uncommitted: as place_2,clock tree and repair,-0.064,,-0.123,,,9460
+cts_2,uncommitted: as place_2 with the planned clock tree,clock tree and repair,0.014,0.0,0.005,,,9078
+route_1,uncommitted: cts_2,detailed route pass 2 (stopped),0.001,0.0,0.017,0,43677,9120
+route_2,uncommitted: route_1 global route before the reset hold fix,final (two router passes),0.021,0.0,0.0001,0,17566,9120

@@ -1,10 +1,14 @@
 include = "signoff/wue.limits.toml"
 design = "design.json"
 
+# A trial run is judged with -D results=build/flow_NAME/results/asap7/wue/base.
+[vars]
+results = "build/flow/results/asap7/wue/base"
+
 [files]
-synth = "build/flow/results/asap7/wue/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wue/base/6_final.odb"
-gds = "build/flow/results/asap7/wue/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -36,3 +40,18 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by a two-stage synchronizer in both clock domains, and in shift the pins are timed inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_control.status_toggle", "u_register_file.request", "u_register_file.status_ack"]
+reason = "four-phase request and status toggle handshakes between clk_cfg and clk_core, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.request_mode", "u_register_file.request_seed", "u_register_file.request_step", "u_register_file.request_beta", "u_register_file.request_lr"]
+reason = "operands and mode held stable by clk_cfg while request is 1 (writes are refused while busy), captured by clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mode_control.status_mode", "u_mode_control.status_next_row", "u_mode_control.status_request_ack"]
+reason = "status word held by clk_core from its toggle until the acknowledge returns, captured by clk_cfg only on the synchronized toggle"
