@@ -10,7 +10,9 @@ Views
 
 ``make views`` writes the hand-off views of the routed block into
 build/views/. None of them is kept in the repository, because each is built
-from it.
+from it. The views so far were written from a routed trial that still has
+router violations, so they serve floorplanning at the chip level and not its
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -34,11 +36,11 @@ from it.
      - wue_slow.spef, wue_fast.spef
      - extracted from the routed layout
    * - constraints
-     - wue_func.sdc, wue_shift.sdc
-     - the block's constraints by mode
+     - wue.sdc
+     - the block's constraints as the final stage read them; constraints/wue.sdc gives the func and shift modes
    * - cell counts
-     - vt_mix.txt
-     - standard cells by threshold voltage before and after leakage recovery
+     - printed by ``make vt-mix``
+     - standard cells by threshold voltage (SLVT, LVT, RVT), without taps, fill and decap
 
 Abutment and pins
 -----------------
