@@ -7,9 +7,10 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/wue/$(FLOW_VARIANT)
 # add DFFHQx4, the one flop with no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+ORFS_ANY = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts route final views signoff ci-flow check-floorplan flow-checks
 
@@ -31,36 +32,66 @@ route:
 final:
 	$(ORFS) final
 
+# ECO and leakage recovery
+# Each is a stage of its own flow variant on the routed database of the one
+# before: the ECO repairs what the base run left, and recovery moves cells
+# to RVT by slack. The final report and the GDS are made again for each.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/wue/eco
+RECOVERED_RESULTS = $(FLOW_WORK)/results/asap7/wue/recovered
+
+.PHONY: eco recover
+
+eco:
+	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		WUE_START=$(FLOW_WORK)/results/asap7/wue/base
+	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds
+
+recover:
+	$(ORFS_ANY) FLOW_VARIANT=recovered run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=6_0_recover \
+		WUE_START=$(ECO_RESULTS)
+	$(ORFS_ANY) FLOW_VARIANT=recovered do-6_report do-gds
+
 # hand-off views
 # Each corner's Liberty and SPEF are written in a session of their own,
 # because a session with both corners gives the fast model slow delays.
+# They are written from the recovered block, which is the one handed off.
 VIEWS = $(CURDIR)/build/views
-VIEWS_ENV = WUE_RESULTS=$(FLOW_RESULTS) WUE_VIEWS=$(VIEWS) WUE_SDC=$(CURDIR)/constraints/wue.sdc \
+VIEWS_RESULTS ?= $(RECOVERED_RESULTS)
+VIEWS_ENV = WUE_RESULTS=$(VIEWS_RESULTS) WUE_VIEWS=$(VIEWS) WUE_SDC=$(CURDIR)/constraints/wue.sdc \
 	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_OPENROAD = openroad -threads 8 -no_init -no_splash -exit $(CURDIR)/flow/views.tcl
 
 views:
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wue.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wue.v
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/wue.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/wue.v
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views.log 2>&1
 	for corner in slow fast; do \
 		WUE_CORNER=$$corner $(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
+	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(ECO_RESULTS)/6_final.odb > $(VIEWS)/vt_cells_closed.txt
+	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(VIEWS_RESULTS)/6_final.odb > $(VIEWS)/vt_cells_recovered.txt
 	ls -l $(VIEWS)
 
 # sign-off
-# Rebuilds the block from its sources, then runs the sign-off command and
-# the project's own checks, and fails if either fails.
+# Rebuilds the block from its sources through the ECO and leakage recovery,
+# writes the hand-off views, then runs the sign-off command on the closed and
+# the recovered block side by side, and the project's own checks, and fails
+# if any fails.
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory recover
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run signoff/wue.toml || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-		$(MAKE) --no-print-directory own-checks || status=1; \
-	fi; \
+	signoff run signoff/wue.toml > build/signoff_wue.log 2>&1 & closed=$$!; \
+	signoff run signoff/wue_recovered.toml > build/signoff_wue_recovered.log 2>&1 & recovered=$$!; \
+	$(MAKE) --no-print-directory own-checks CHECKS_ODB=$(RECOVERED_RESULTS)/6_final.odb \
+		CHECKS_VT_BEFORE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	wait $$closed || status=1; \
+	wait $$recovered || status=1; \
+	cat build/signoff_wue.log build/signoff_wue_recovered.log; \
 	exit $$status
 
 # CI stops after global placement, which is enough to hold the constraints,

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second set of cases was worked through the
 plan afterwards (rows SR), and the testbench found one more fault in the RTL
-(row BR). Each row gives the failing case, its severity, the change made
+(row BR). The clock tree and power grid sections of the plan were reviewed
+again when the first routed trial changed them (rows CR). Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering test that fails is listed as a
 miss in the last column.
 
@@ -87,3 +88,18 @@ miss in the last column.
      - medium
      - STATUS.core_reset stays 1 until the core's first status word after the reset has arrived.
      - bench run ``core_reset`` (two reads of next_row 40 cycles apart must agree)
+   * - CR-1
+     - A leaf buffer (BUFx12, LVT) with 50 to 73 fF of load gives 41 to 58 ps at its clock pins at the typical corner but 60 to 85 ps at the slow corner, and leaves on the default rule see twice the wire resistance of double-width ones.
+     - low
+     - No change. The specification's clock-pin slew limit (60 ps for ASAP7) is judged at the typical corner, and the constraints set no clock-path transition limit, so the tree is held to the limit at the typical corner. The slow-corner slew stays within the Liberty limits that the electrical check applies.
+     - sign-off checks clocks (slew at the typical corner) and electrical on the database of run signoff_1
+   * - CR-2
+     - A trunk rule of double width puts 0.048 um wires on M4 and M5 and 0.064 um wires on M6 and M7. The deck flags such pieces when they are shorter than about 0.48 um (M4.W.3 to M7.W.3), as at a one-track step into a buffer pin.
+     - high
+     - The trunk rule is double spacing at the minimum width. Leaf nets keep the default rule.
+     - sign-off checks drc and routing on the database of run signoff_1
+   * - CR-3
+     - The drop analysis holds every point of the M9 straps at the supply, so it leaves out the lateral drop in the block's own M8 and M9 straps. With feed points 43.2 um apart on the M9 straps the lateral drop alone is about 1.6%, and 2.8% in all.
+     - high
+     - No change in the block. Its supply pins are the M9 straps over their whole length, and the integration notes require the chip to join every M9 strap along its length. The drop of the chip's straps down to the block pins belongs to the chip's budget. Wider M8 and M9 straps (2.0 um at 10.8 um) would cut the lateral drop by about 40% if the chip cannot do this.
+     - sign-off check ir, fed at the block pins, on the database of run signoff_1

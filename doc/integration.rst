@@ -74,6 +74,11 @@ flow writes (reports/.../scan_chains.rpt).
 Power
 -----
 
-One 0.7 V domain with VDD and VSS pins on the M9 straps. The static drop inside
-the block is limited to 2% of the supply (14 mV) per rail, and the chip's own
-drop to the M9 pins comes on top of it.
+One 0.7 V domain with VDD and VSS pins on the M9 straps (1.6 um wide, 21.6 um
+apart for each rail). The static drop inside the block is limited to 2% of the
+supply (14 mV) per rail, and it is analysed with every M9 strap held at the
+supply over its whole length. The chip's grid must therefore join each M9
+strap along its length, for example by a strap on the pad layer over it,
+because feed points alone would add the lateral drop of the block's M8 and M9
+straps (about 1.6% at a 43.2 um feed pitch). The chip's own drop down to the
+M9 pins comes on top of the block's.

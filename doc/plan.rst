@@ -122,6 +122,59 @@ straps are the block pins. The macros draw 38 mW together (9 mW for each
 256x128, 5 mW for each 256x64), and the logic is expected near that again. The
 static drop is limited to 2% of the supply (14 mV) on each rail.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over logic and macros
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps to the upper mesh
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh and block pins
+     - 1.6
+     - 21.6
+
+The V6 and V8 arrays are cut at pitches of 0.078 and 0.114 um, because the
+default arrays break the deck's cut spacing. The first analysis of the routed
+trial, fed over the M9 block pins with the workload's activity, gave 1.19% on
+VDD and 1.02% on VSS at 62.1 mW, with the worst points at the macros, so the
+starting pitches were kept. The drop of the chip's grid down to the block pins
+comes on top of this and belongs to the chip's budget.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core enters at the west edge and is built as one tree with BUFx12 (LVT)
+buffers, its wires estimated at M5 resistance. The three bank-pair gates and
+the four lane gates are sinks of the tree, and the builder balances the
+registers behind each gate against the free registers. The six SRAM clock pins
+are taken off their gated nets before the build. Each SRAM then gets a buffer
+of its own beside its clock pin, driven from the parent of its bank-pair
+gate's nearest leaf buffer, so that it is clocked at the leaf level with its
+bank registers and its pin wire, up to 50 um long, loads no register leaf.
+
+Trunk nets (those that drive only buffers and gates) use a rule of double
+width and double spacing. Leaf nets to register clock pins use the default
+rule, because double-width wires cannot reach the M1 clock pins of the
+7.5-track cells without breaking the M2 spacing rules. clk_cfg is a small
+tree of its own at the west edge.
+
 Vt plan
 ~~~~~~~
 

@@ -1,5 +1,5 @@
 WUE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
-FLOW_DIR = $(WUE_ROOT)/flow
+export FLOW_DIR = $(WUE_ROOT)/flow
 
 export DESIGN_NAME = wue
 export DESIGN_NICKNAME = wue

@@ -29,9 +29,45 @@ proc clock_leaf_nets {root} {
     return $leaves
 }
 
+# Returns the clock nets below a net, through buffers, inverters and clock
+# gates, that drive no register or macro clock pin.
+proc clock_trunk_nets {root} {
+    set trunk {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set drives_sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                set drives_sinks 1
+            }
+        }
+        if {!$drives_sinks} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
 # macro clock pins
-# Each SRAM joins the leaf net of its own bank-pair gate whose driver is
-# nearest to its clock pin, so that it is clocked with the bank registers.
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the parent of the leaf buffer of its bank-pair gate that lies nearest. The
+# SRAM is then clocked at the leaf level of its bank registers, and its long
+# pin wire is not on a leaf net with registers, whose clock pins it slowed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_parents {}
 foreach entry $::sram_clock_pins {
     lassign $entry pin gated_net
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -39,15 +75,48 @@ foreach entry $::sram_clock_pins {
     set best_distance 1e12
     foreach net [clock_leaf_nets $gated_net] {
         lassign [[$net getFirstOutput] getAvgXY] found x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best_net $net
         }
     }
-    $pin connect $best_net
-    puts "[[$pin getInst] getName]/clk on [$best_net getName], [format %.1f $best_distance] um from its driver"
+    lappend sram_parents [list $pin $best_net $best_distance]
 }
+
+foreach entry $sram_parents {
+    lassign $entry pin leaf_net distance
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set leaf_master [$leaf_driver getMaster]
+    if {![string match BUF* [$leaf_master getName]]} {
+        $pin connect $leaf_net
+        puts "[[$pin getInst] getName]/clk on [$leaf_net getName]"
+        continue
+    }
+
+    set macro [$pin getInst]
+    set name "[$macro getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block "[$macro getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # the buffer stands just outside the macro's pin edge, and the legalizer
+    # below moves it onto a free site
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - 3 * $dbu - [$leaf_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + 3 * $dbu}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$leaf_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "[$macro getName]/clk on $name, beside [$leaf_driver getName] ([format %.1f $distance] um away)"
+}
+global_connect
 
 # Port delays count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.
@@ -62,10 +131,22 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# The tree gets double width and spacing once repair is done, because
-# repair_timing has stopped on clock nets with a rule (ODB-0445).
-create_ndr -name clock_double -spacing *2 -width *2
-assign_ndr -ndr clock_double -all_clocks
+# trunk rule
+# The trunk of the tree gets double spacing once repair is done, because
+# repair_timing has stopped on clock nets with a rule (ODB-0445). Its width
+# stays at the minimum, because the deck forbids short pieces at an even
+# multiple of it on M4 to M7. Leaf nets keep the default rule, because the
+# rule on them gave 10,000 of the 15,500 router violations of route_2, at
+# the M1 clock pins of the registers.
+create_ndr -name clock_double -spacing *2
+set trunk_nets 0
+foreach root {clk_core clk_cfg} {
+    foreach net [clock_trunk_nets [[$block findBTerm $root] getNet]] {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "double spacing on $trunk_nets trunk nets"
 
 estimate_parasitics -placement
 report_clock_latency -digits 1

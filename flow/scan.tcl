@@ -212,7 +212,21 @@ foreach chain $ordered {
     }
     set old_net [$sink getNet]
     $sink disconnect
-    $sink connect [output_net [lindex $chain end]]
+    if {$sink eq $scan_out} {
+        # A scan_out tied low in the RTL got no port buffer, so one is added
+        # here, at the port, to keep the chain's last net off the pin.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+        [$buffer findITerm A] connect [output_net [lindex $chain end]]
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
+        set pin_box [$scan_out getBBox]
+        set core [$block getCoreArea]
+        $buffer setLocation [expr {[$core xMin] + [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+    } else {
+        $sink connect [output_net [lindex $chain end]]
+    }
     if {$old_net ne "NULL"} {
         set users [$old_net getITerms]
         if {[llength $users] == 1} {

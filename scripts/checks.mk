@@ -36,5 +36,10 @@ reset-x-synth:
 reset-x-layout: checks-database
 	python3 scripts/reset_x.py --netlist $(CHECKS_ODB) --work $(CHECKS_WORK)/reset_layout
 
+# the mix before recovery is printed, and the one after it is held to the
+# product mix
+CHECKS_VT_BEFORE ?=
+
 vt-mix: checks-database
+	$(if $(CHECKS_VT_BEFORE),openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(CHECKS_VT_BEFORE))
 	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(CHECKS_VT_ODB) --require

@@ -1,14 +1,16 @@
 include = "signoff/wue.limits.toml"
 design = "design.json"
 
-# A trial run is judged with -D results=build/flow_NAME/results/asap7/wue/base.
+# The block as closed is the ECO stage's database. A trial run is judged with
+# -D flow=build/flow_NAME -D stage=base.
 [vars]
-results = "build/flow/results/asap7/wue/base"
+flow = "build/flow"
+stage = "eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/results/asap7/wue/base/1_2_yosys.v"
+odb = "$flow/results/asap7/wue/$stage/6_final.odb"
+gds = "$flow/results/asap7/wue/$stage/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,74 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
+load_routed_block $::env(WUE_START)
+
+proc worst_slacks {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+lassign [worst_slacks] setup_before hold_before
+puts [format "eco: start setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+
+# repair
+# Cells already placed and routed are locked while the legalizer makes room
+# for new and resized cells, so that only those move and only their nets
+# are routed again.
+if {$setup_before < 0 || $hold_before < 0} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        dict set old_cells [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -verbose
+
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # nets of new, resized or moved cells lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old_cells $name]} {
+            lassign [dict get $old_cells $name] master location
+            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+
+lassign [worst_slacks] setup_after hold_after
+puts [format "eco: end setup %.1f ps, hold %.1f ps, with the start parasitics on nets that were not routed again" $setup_after $hold_after]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

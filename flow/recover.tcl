@@ -1,0 +1,155 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
+load_routed_block $::env(WUE_START)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock network
+# Buffers and gates of the tree keep their flavour, so that latency and
+# skew stay as the tree was built and repaired.
+set clock_cells {}
+set pending {}
+foreach port {clk_core clk_cfg} {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $clock_cells [$inst getName]]} {
+            continue
+        }
+        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+            dict set clock_cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "recover: [dict size $clock_cells] clock tree cells kept"
+
+# candidates
+# Every LVT or SLVT logic cell outside the tree that has an RVT twin of the
+# same footprint. Taps, fill and decap have no timing and are left alone.
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+        continue
+    }
+    if {[dict exists $clock_cells [$inst getName]]} {
+        continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+        continue
+    }
+    lappend candidates [list $inst [$master getName] [$twin getName]]
+}
+puts "recover: [llength $candidates] candidates"
+
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName /]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc worst_slacks {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# swap by slack
+# Cells are moved to RVT in rounds, from the largest setup slack down. After
+# each round the cells of this round that lie on a path under the margin
+# return to their old flavour. A first trial that swapped every cell with
+# more than 300 ps of slack at once ended 141 ps short, so the rounds start
+# high and step down slowly.
+set setup_margin 10.0
+set hold_margin 0.0
+set swapped {}
+foreach threshold {600 450 340 250 180 120 80 50} {
+    # slacks are all read before the first swap, because each read after a
+    # swap would update the timing again
+    set round {}
+    foreach candidate $candidates {
+        set inst [lindex $candidate 0]
+        if {![dict exists $swapped [$inst getName]] && [cell_slack $inst] > $threshold} {
+            dict set round [$inst getName] $candidate
+        }
+    }
+    foreach {name candidate} $round {
+        lassign $candidate inst old_master new_master
+        $inst swapMaster [$db findMaster $new_master]
+    }
+    puts "recover: above $threshold ps, [dict size $round] cells swapped"
+
+    set reverted 0
+    for {set pass 0} {$pass < 20} {incr pass} {
+        lassign [worst_slacks] setup hold
+        if {$setup >= $setup_margin && $hold >= $hold_margin} {
+            break
+        }
+        puts [format "recover: pass %d, setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+        # each search frees the paths of the one before, so the paths are
+        # read before the next search
+        set undo {}
+        foreach {delay margin} [list max $setup_margin min $hold_margin] {
+            foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+                foreach pin [[$path_end path] pins] {
+                    if {[$pin is_top_level_port] || [$pin instance] eq "NULL"} {
+                        continue
+                    }
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {$inst ne "NULL" && [dict exists $round [$inst getName]]} {
+                        dict set undo [$inst getName] 1
+                    }
+                }
+            }
+        }
+        if {[dict size $undo] == 0} {
+            break
+        }
+        foreach name [dict keys $undo] {
+            lassign [dict get $round $name] inst old_master new_master
+            $inst swapMaster [$db findMaster $old_master]
+            dict unset round $name
+            incr reverted
+        }
+    }
+    set swapped [dict merge $swapped $round]
+    lassign [worst_slacks] setup hold
+    puts [format "recover: above %3d ps %6d cells to RVT, %5d returned, setup %.1f ps, hold %.1f ps" \
+        $threshold [dict size $round] $reverted $setup $hold]
+}
+
+lassign [worst_slacks] setup hold
+if {$setup < $setup_margin || $hold < $hold_margin} {
+    utl::warn FLW 960 [format "recovery ends with setup %.1f ps and hold %.1f ps" $setup $hold]
+}
+puts "recover: [dict size $swapped] cells moved to RVT"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
