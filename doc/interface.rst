@@ -495,4 +495,4 @@ Latency figures
    * - UPDATE_OVERHEAD
      - 20 cycles
    * - MODE write accepted to busy falling, for idle, accumulate and fill with no transfer in flight
-     - 10 to 12 cycles of clk_cfg
+     - 9 to 12 cycles of clk_cfg

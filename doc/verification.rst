@@ -51,6 +51,8 @@ The following checks are active in every run.
      - cfg_ack exactly one cycle, in the cycle after the request is first seen, cfg_rdata 0 while cfg_ack is 0, no cfg_ack without cfg_req
    * - mode request
      - every STATUS read after a MODE write is busy 1 with done 0 or busy 0 with done 1, the mode field is the old, the requested or the final mode, next_row does not go back during a pass and is 0 at its end
+   * - mode change time
+     - after a MODE write of idle, accumulate or fill with no transfer offered or accepted in the 8 cycles before it, every STATUS read that completes 14 or more clk_cfg cycles after the write shows busy 0. This is the 12-cycle latency figure plus two cycles, because a read returns the state from before the edge that first sees it.
    * - reset
      - grad_ready, fill_ready, weight_req_ready, drain_valid and weight_rsp_valid 0 from four cycles after rst_core_n falls until two cycles after it rises, and cfg_ack 0 over the same window of rst_cfg_n in clk_cfg cycles
 
@@ -108,23 +110,75 @@ the clk_cfg phase between runs.
 Mutants
 -------
 
-The sign-off draw of 30 mutants over all modules is caught 27 times and the
-draw of 20 in control logic 18 times. Survivors 22 and 28, in the NaN and
-infinity detection of the update adders, were caught once the specials case
-added opposed infinities to both adds of every lane (rows 6 to 8). The three
-that survive show at no port:
+The sign-off draws 30 mutants over all modules and 20 in control logic. The
+testbench catches 28 of the 30 and 18 of the 20.
 
-- a read-pending bit of the moment banks stuck at 1 only keeps the pair's
-  clock gate open and reloads a capture register that both consumers sample
-  one edge after the read, where its value is unchanged;
-- a test enable stuck at 1 on the gradient banks' clock gate only clocks the
-  macros in idle cycles, whose outputs no consumer samples;
-- a reset value of 1 on the status row flag of the mode control only asks for
-  a status word that every reset already sends.
+.. list-table::
+   :header-rows: 1
 
-Of the control draw, a read-pending inversion in the gradient banks' gate
-enable and a fill busy stuck at 0 in the mode change survive. They are within
-the bar and have not been analysed further.
+   * - mutant
+     - draw
+     - change
+     - result
+   * - 22, 28
+     - all
+     - NaN and infinity detection in the update adders
+     - caught by the specials run, whose case opposes infinities in both adds of every lane (rows 6 to 8)
+   * - 27
+     - all
+     - status row flag of the mode control held at 1 outside a core reset
+     - caught by the mode change time check, which fails in 11 of the 12 runs
+   * - 2
+     - all
+     - read-pending bit of the even moment bank stuck at 1
+     - survives
+   * - 18
+     - all
+     - test enable of the gradient banks' clock gate stuck at 1
+     - survives
+   * - 93
+     - control
+     - read-pending term inverted in the enable of the gradient banks' clock gate
+     - survives
+   * - 109
+     - control
+     - fill busy ignored in the mode change
+     - survives
+
+With mutant 27 the core sends a status word on every round trip of the
+crossing, and each change of mode waits for the word already in flight. Busy
+then falls up to 15 cycles after a MODE write with no transfer in flight,
+against at most 12.
+
+The four survivors change nothing that a port shows.
+
+Mutant 2 keeps the moment banks' clock running and reloads the even capture
+register in every cycle. The update lanes sample that register at the edge
+after the capture, before a reload can change it, and the drain port takes
+moments from the macro outputs.
+
+Mutant 18 also clocks the gradient macros in idle cycles. Their outputs then
+change at edges where nothing samples them, and the capture register still
+loads only while a read is pending.
+
+Mutant 93 closes the gradient banks' clock gate in the cycle after a read that
+no other access follows, and opens it in idle cycles instead. The capture
+register that it then fails to load is read only by the update lanes. An
+update pass accesses the gradient banks in every cycle from its first read to
+its last write, so none of its captures is skipped. Accumulate takes its
+operand straight from the macro output at the edge after the read, and that
+output is the same with either enable. The returns runs already make many
+isolated gradient reads in accumulate and check every sum.
+
+Mutant 109 lets a change leave fill mode without waiting for the last fill
+beat. That beat can be accepted at the edge after the core takes up the
+request and is written at the next edge. The change cannot happen before that
+edge, because it waits one cycle after the take-up for a late beat on any port.
+The bank multiplexers still select the fill port at that edge, so the beat is
+written and the new mode is only entered one or two cycles earlier. The
+interface specification gives no time for a change with a beat in flight, and
+the weights and reset_sweep runs already make such changes and drain every row
+afterwards.
 
 Not checked
 -----------
@@ -137,5 +191,7 @@ Not checked
   testbench assumes the 8 cycles of the gradient port when it decides which
   fill beats a core reset may cut short.
 - The reset value of done, scan_out and scan shift are not checked here.
+- Only the upper bound of the time from a MODE write to busy falling is
+  checked, not the lower bound of 9 cycles.
 - A core reset during a drain pass is not exercised.
 - The runs use the default LANES = 4.

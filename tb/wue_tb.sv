@@ -6,6 +6,7 @@ module wue_tb;
   localparam int WEIGHT_LATENCY = 4;
   localparam int ACCUMULATE_LATENCY = 8;
   localparam int UPDATE_OVERHEAD = 20;
+  localparam int CHANGE_LATENCY_MAX = 12;
   localparam real RESET_MIN_NS = 32.0;
   localparam real CFG_PERIOD_NS = 4.0;
 
@@ -476,6 +477,7 @@ module wue_tb;
   int weight_accepted = 0;
   int weight_answered = 0;
   int weight_ready_falls = 0;
+  int last_transfer_edge = -1000;
   bit weight_ready_prev = 1'b0;
   bit grad_record = 1'b0;
   int grad_edges[$];
@@ -698,6 +700,8 @@ module wue_tb;
       if (weight_taken)
         accept_weight();
     end
+    if (grad_taken || fill_taken || weight_taken)
+      last_transfer_edge = core_edge;
     weight_ready_prev = weight_req_ready;
     while (history.size() > 0 && history[0].edge_index < core_edge - 32)
       void'(history.pop_front());
@@ -905,6 +909,7 @@ module wue_tb;
   endtask
 
   // register port
+  real cfg_completed_at = 0.0;
 
   task automatic cfg_access(input bit write, input logic [3:0] address, input logic [31:0] data, input bit hold,
                             output logic [31:0] rdata, output bit completed);
@@ -927,6 +932,7 @@ module wue_tb;
       if (cfg_ack) begin
         completed = 1'b1;
         rdata = cfg_rdata;
+        cfg_completed_at = $realtime;
       end else if (cfg_pin_low && cfg_quiet($realtime)) begin
         break;
       end else if (edges > 16) begin
@@ -997,6 +1003,19 @@ module wue_tb;
   logic [2:0] request_code = MODE_IDLE;
   logic [2:0] request_old = MODE_IDLE;
   bit request_timed = 1'b0;
+  real mode_written_at = 0.0;
+  bit change_quiet = 1'b0;
+
+  // no transfer offered or in flight
+  function automatic bit transfers_idle(input real now);
+    if (grad_queue.size() != 0 || grad_valid || fill_queue.size() != 0 || fill_valid)
+      return 1'b0;
+    if (weight_rate != 0 || weight_req_valid)
+      return 1'b0;
+    if (core_edge - last_transfer_edge <= ACCUMULATE_LATENCY)
+      return 1'b0;
+    return !core_near_reset(now) && !cfg_pin_low && now > cfg_rise_time + 4.0 * CFG_PERIOD_NS;
+  endfunction
 
   task automatic start_mode(input logic [2:0] code, input logic [31:0] word, input bit hold, input bit timed);
     logic [31:0] unused;
@@ -1027,6 +1046,9 @@ module wue_tb;
     if (!completed)
       fail($sformatf("MODE write of %0d not acknowledged", code));
     reg_mode = code;
+    mode_written_at = cfg_completed_at;
+    change_quiet = completed && (code == MODE_IDLE || code == MODE_ACCUMULATE || code == MODE_FILL)
+                   && transfers_idle($realtime);
   endtask
 
   task automatic finish_mode(input bit gap, input int limit);
@@ -1036,6 +1058,7 @@ module wue_tb;
     bit in_pass;
     int last_row;
     int reads;
+    int elapsed;
     final_mode = (request_code == MODE_UPDATE || request_code == MODE_DRAIN) ? MODE_IDLE : request_code;
     in_pass = 1'b0;
     last_row = 0;
@@ -1044,6 +1067,13 @@ module wue_tb;
       cfg_access(1'b0, REG_STATUS, 32'h0, !gap, status, completed);
       reads++;
       check_status_format(status);
+
+      // a read returns the state from before the edge that first sees it, which lets busy show 1 for two more cycles
+      elapsed = int'((cfg_completed_at - mode_written_at) / CFG_PERIOD_NS);
+      if (change_quiet && status[BUSY] && elapsed >= CHANGE_LATENCY_MAX + 2)
+        fail($sformatf("busy still 1 %0d cycles after the MODE write of %0d with no transfer in flight", elapsed,
+                       request_code));
+
       if (status[REFUSED] || status[ABORTED] || status[CORE_RESET])
         fail($sformatf("STATUS %08x after the MODE write of %0d: refused, aborted or core_reset set", status,
                        request_code));
@@ -1076,6 +1106,7 @@ module wue_tb;
       cfg_req = 1'b0;
     end
     core_mode = final_mode;
+    change_quiet = 1'b0;
     if (request_code == MODE_UPDATE) begin
       if (status[24:16] != 0)
         fail($sformatf("next_row %0d after a complete update pass", status[24:16]));
