@@ -55,7 +55,7 @@ recover:
 # Each corner's Liberty and SPEF are written in a session of their own,
 # because a session with both corners gives the fast model slow delays.
 # They are written from the recovered block, which is the one handed off.
-VIEWS = $(CURDIR)/build/views
+VIEWS ?= $(CURDIR)/build/views
 VIEWS_RESULTS ?= $(RECOVERED_RESULTS)
 VIEWS_ENV = WUE_RESULTS=$(VIEWS_RESULTS) WUE_VIEWS=$(VIEWS) WUE_SDC=$(CURDIR)/constraints/wue.sdc \
 	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -85,13 +85,13 @@ signoff:
 	$(MAKE) --no-print-directory recover
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run signoff/wue.toml > build/signoff_wue.log 2>&1 & closed=$$!; \
-	signoff run signoff/wue_recovered.toml > build/signoff_wue_recovered.log 2>&1 & recovered=$$!; \
+	signoff run signoff/wue.toml -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue.log 2>&1 & closed=$$!; \
+	signoff run signoff/wue_recovered.toml -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue_recovered.log 2>&1 & recovered=$$!; \
 	$(MAKE) --no-print-directory own-checks CHECKS_ODB=$(RECOVERED_RESULTS)/6_final.odb \
 		CHECKS_VT_BEFORE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	wait $$closed || status=1; \
 	wait $$recovered || status=1; \
-	cat build/signoff_wue.log build/signoff_wue_recovered.log; \
+	cat $(FLOW_WORK)/signoff_wue.log $(FLOW_WORK)/signoff_wue_recovered.log; \
 	exit $$status
 
 # CI stops after global placement, which is enough to hold the constraints,

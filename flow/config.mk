@@ -51,6 +51,7 @@ export WUE_EAST_MARGIN = 5.0
 export WUE_GRADIENT_CHANNEL = 33.0
 export WUE_COLUMN_GAP = 4.0
 export WUE_MEMORY_CHANNEL = 30.0
+export WUE_STACK_GAP = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

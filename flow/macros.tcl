@@ -51,14 +51,16 @@ set memory_even_x [expr {$memory_odd_x - $::env(WUE_MEMORY_CHANNEL) - $macro_wid
 set moment_height [expr {double([[[dict get $found moment,even] getMaster] getHeight]) / $dbu}]
 
 # Every macro stands upright on the south core edge with its pin edge
-# facing a channel. MY puts the pins on the east side.
+# facing a channel. MY puts the pins on the east side. A weight macro stands
+# a small gap above its moment macro, because its lowest pin (rd_out[0], 48 nm
+# above its edge) left the router no legal access to it when they abutted.
 set placements [list \
     gradient even $gradient_even_x $south MY \
     gradient odd $gradient_odd_x $south R0 \
     moment even $memory_even_x $south MY \
     moment odd $memory_odd_x $south R0 \
-    weight even $memory_even_x [expr {$south + $moment_height}] MY \
-    weight odd $memory_odd_x [expr {$south + $moment_height}] R0]
+    weight even $memory_even_x [expr {$south + $moment_height + $::env(WUE_STACK_GAP)}] MY \
+    weight odd $memory_odd_x [expr {$south + $moment_height + $::env(WUE_STACK_GAP)}] R0]
 
 # place
 # LOCKED macros are left alone by the macro placer that the flow runs next.

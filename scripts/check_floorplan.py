@@ -70,6 +70,7 @@ for inst in block.getInsts():
 check(len(macros) == 6 and not any("?" in key for key in macros), f"macros found: {sorted(macros)}")
 
 orientation = {"even": "MY", "odd": "R0"}
+STACK_GAP_UM = 0.54
 halo_min = 2 * dbu
 for (bank, parity), inst in macros.items():
     box = inst.getBBox()
@@ -78,8 +79,8 @@ for (bank, parity), inst in macros.items():
     if bank == "weight":
         below = macros.get(("moment", parity))
         if below:
-            check(box.xMin() == below.getBBox().xMin() and box.yMin() == below.getBBox().yMax(),
-                  f"{name} is not stacked on {below.getName()}")
+            check(box.xMin() == below.getBBox().xMin() and box.yMin() == below.getBBox().yMax() + round(STACK_GAP_UM * dbu),
+                  f"{name} is not stacked {STACK_GAP_UM} um above {below.getName()}")
     else:
         check(box.yMin() == core.yMin(), f"{name} is not flush with the south core edge")
     halo = inst.getHalo()
