@@ -2,17 +2,57 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 load_routed_block $::env(WUE_START)
 
-proc worst_slacks {} {
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
-
 lassign [worst_slacks] setup_before hold_before
 puts [format "eco: start setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
+set setup_margin 5.0
+set hold_margin 0.0
+
+# flavour swaps
+# Cells on failing setup paths move to SLVT, and on failing hold paths to
+# RVT where their setup slack allows. A twin has the same footprint and pins,
+# so these swaps need no placement or routing.
+set clock_cells [clock_tree_cells]
+for {set pass 0} {$pass < 10} {incr pass} {
+    lassign [worst_slacks] setup hold
+    if {$setup >= $setup_margin && $hold >= $hold_margin} {
+        break
+    }
+    set swaps 0
+    if {$setup < $setup_margin} {
+        foreach {name inst} [cells_on_failing_paths max $setup_margin] {
+            set twin [flavour_twin [$inst getMaster] SL]
+            if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
+                $inst swapMaster $twin
+                incr swaps
+            }
+        }
+    }
+    if {$hold < $hold_margin} {
+        foreach {name inst} [cells_on_failing_paths min $hold_margin] {
+            set twin [flavour_twin [$inst getMaster] R]
+            if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
+                continue
+            }
+            if {[cell_slack $inst] > 60.0} {
+                $inst swapMaster $twin
+                incr swaps
+            }
+        }
+    }
+    puts [format "eco: pass %d, setup %.1f ps, hold %.1f ps, %d cells change flavour" $pass $setup $hold $swaps]
+    if {$swaps == 0} {
+        break
+    }
+}
+lassign [worst_slacks] setup_before hold_before
+puts [format "eco: after flavour swaps setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
 # repair
-# Cells already placed and routed are locked while the legalizer makes room
+# Only what the swaps leave is repaired with new and resized cells. Cells
+# already placed and routed are locked while the legalizer makes room
 # for new and resized cells, so that only those move and only their nets
 # are routed again.
 if {$setup_before < 0 || $hold_before < 0} {
@@ -24,7 +64,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
 
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -verbose
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 5 -repair_tns 100 -verbose
 
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

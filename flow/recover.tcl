@@ -8,32 +8,7 @@ set db [ord::get_db]
 # clock network
 # Buffers and gates of the tree keep their flavour, so that latency and
 # skew stay as the tree was built and repaired.
-set clock_cells {}
-set pending {}
-foreach port {clk_core clk_cfg} {
-    lappend pending [[$block findBTerm $port] getNet]
-}
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $clock_cells [$inst getName]]} {
-            continue
-        }
-        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-            dict set clock_cells [$inst getName] 1
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-}
+set clock_cells [clock_tree_cells]
 puts "recover: [dict size $clock_cells] clock tree cells kept"
 
 # candidates
@@ -59,27 +34,7 @@ foreach inst [$block getInsts] {
 }
 puts "recover: [llength $candidates] candidates"
 
-proc cell_slack {inst} {
-    set worst 1e30
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set pin [sta::find_pin [$iterm getName /]]
-        if {$pin eq "NULL" || $pin eq ""} {
-            continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
 
-proc worst_slacks {} {
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
 
 # swap by slack
 # Cells are moved to RVT in rounds, from the largest setup slack down. After
