@@ -45,11 +45,13 @@ eco:
 	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		WUE_START=$(FLOW_WORK)/results/asap7/wue/base
 	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 recover:
 	$(ORFS_ANY) FLOW_VARIANT=recovered run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=6_0_recover \
 		WUE_START=$(ECO_RESULTS)
 	$(ORFS_ANY) FLOW_VARIANT=recovered do-6_report do-gds
+	cp $(RECOVERED_RESULTS)/6_1_fill.sdc $(RECOVERED_RESULTS)/6_final.sdc
 
 # hand-off views
 # Each corner's Liberty and SPEF are written in a session of their own,

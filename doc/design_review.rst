@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second set of cases was worked through the
 plan afterwards (rows SR), and the testbench found one more fault in the RTL
-(row BR). The clock tree and power grid sections of the plan were reviewed
+(row BR), and the first full route one more in the floorplan (row RR). The
+clock tree and power grid sections of the plan were reviewed
 again when the first routed trial changed them (rows CR). Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering test that fails is listed as a
 miss in the last column.
@@ -103,3 +104,8 @@ miss in the last column.
      - high
      - No change in the block. Its supply pins are the M9 straps over their whole length, and the integration notes require the chip to join every M9 strap along its length. The drop of the chip's straps down to the block pins belongs to the chip's budget. Wider M8 and M9 straps (2.0 um at 10.8 um) would cut the lateral drop by about 40% if the chip cannot do this.
      - sign-off check ir, fed at the block pins, on the database of run signoff_1
+   * - RR-1
+     - With each weight macro abutting the moment macro below it, the M4 access to the weight macro's rd_out[0] pin, 48 nm above the shared edge, breaks the M4 spacing to the moment macro's obstruction. The first full route ended with exactly these 2 violations after 64 router passes.
+     - medium
+     - Each weight macro stands 0.54 um above its moment macro, and the floorplan check holds that gap.
+     - floorplan check in CI; sign-off check routing on the database of run signoff_2
