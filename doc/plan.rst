@@ -77,10 +77,11 @@ even (MY) and odd (R0) banks face the weights and moments channel, which holds
 the bank multiplexers and the port data paths. The gradient macros, even (MY)
 and odd (R0), face the gradient channel, which holds the accumulate unit. The
 update lanes fill the west part of the core, and the register file and reset
-synchronizers sit at the west edge. Each weight macro stands 0.54 um above its
-moment macro. The lowest output pin of a weight macro (rd_out[0]) lies 48 nm
-above its edge, and with the two macros abutting the router found no legal
-access to it.
+synchronizers sit at the west edge. Each weight macro stands 0.576 um above its
+moment macro, twelve M4 tracks and nine M6 tracks, so that its pins stay on
+the routing grid. The lowest output pin of a weight macro (rd_out[0]) lies
+48 nm above its edge, and with the two macros abutting the router found no
+legal access to it.
 
 .. list-table::
    :header-rows: 1

@@ -54,6 +54,7 @@ set moment_height [expr {double([[[dict get $found moment,even] getMaster] getHe
 # facing a channel. MY puts the pins on the east side. A weight macro stands
 # a small gap above its moment macro, because its lowest pin (rd_out[0], 48 nm
 # above its edge) left the router no legal access to it when they abutted.
+# The gap is a whole number of M4 and M6 tracks, or the pins leave the grid.
 set placements [list \
     gradient even $gradient_even_x $south MY \
     gradient odd $gradient_odd_x $south R0 \

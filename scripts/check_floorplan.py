@@ -70,7 +70,7 @@ for inst in block.getInsts():
 check(len(macros) == 6 and not any("?" in key for key in macros), f"macros found: {sorted(macros)}")
 
 orientation = {"even": "MY", "odd": "R0"}
-STACK_GAP_UM = 0.54
+STACK_GAP_UM = 0.576
 halo_min = 2 * dbu
 for (bank, parity), inst in macros.items():
     box = inst.getBBox()

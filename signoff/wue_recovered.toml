@@ -14,7 +14,7 @@ gds = "$flow/results/asap7/wue/recovered/6_final.gds"
 [frozen]
 start = "$flow/results/asap7/wue/eco/6_final.odb"
 keep = ["logic", "placement", "pins", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "leakage recovery only swaps cells to RVT twins of the same footprint, so placement, wiring and the clock tree stay as closed"
 
 [[macro]]
