@@ -8,11 +8,11 @@ note gives what the chip integrator needs beyond the interface specification.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-build/views/. None of them is kept in the repository, because each is built
-from it. The views so far were written from a routed trial that still has
-router violations, so they serve floorplanning at the chip level and not its
-sign-off.
+``make views`` writes the hand-off views of the recovered block, the one
+handed off, into build/views/. None of them is kept in the repository,
+because each is built from it. The views of run signoff_1 come from a block
+with 2 open routing markers at the weight macros (see the README), so they
+serve the chip's floorplan and timing but not its final sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,8 @@ sign-off.
      - wue.sdc
      - the block's constraints as the final stage read them; constraints/wue.sdc gives the func and shift modes
    * - cell counts
-     - printed by ``make vt-mix``
-     - standard cells by threshold voltage (SLVT, LVT, RVT), without taps, fill and decap
+     - vt_cells_closed.txt, vt_cells_recovered.txt
+     - standard cells by threshold voltage (SLVT, LVT, RVT), without taps, fill and decap, before and after leakage recovery
 
 Abutment and pins
 -----------------

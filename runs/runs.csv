@@ -7,3 +7,8 @@ cts_1,uncommitted: as place_2,clock tree and repair,-0.064,,-0.123,,,9460
 cts_2,uncommitted: as place_2 with the planned clock tree,clock tree and repair,0.014,0.0,0.005,,,9078
 route_1,uncommitted: cts_2,detailed route pass 2 (stopped),0.001,0.0,0.017,0,43677,9120
 route_2,uncommitted: route_1 global route before the reset hold fix,final (two router passes),0.021,0.0,0.0001,0,17566,9120
+recover_1,uncommitted: recovery stage on route_2,leakage recovery and final report,0.0104,0.0,,0,17566,
+cts_3,b1a23a4 (RTL of c96497b),global route,0.0008,0.0,0.020,0,,9145
+signoff_1,b1a23a4 (ECO and recovery from a2d1f89),sign-off of the closed block,0.0155,0.0,0.0002,0,2,9028
+signoff_1 recovered,b1a23a4 (ECO and recovery from a2d1f89),sign-off of the recovered block,0.0101,0.0,0.0106,0,2,9028
+signoff_2,0df6981,detailed route (stopped by DRT-0255),,,,0,,
