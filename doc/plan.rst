@@ -186,7 +186,10 @@ Synthesis maps with LVT first, so flops, clock buffers, ties and hold buffers
 are LVT, and ABC chooses logic cells from LVT, RVT and SLVT. Leakage recovery
 on the routed database then swaps cells to RVT by slack, to reach the product
 mix of at most 32% SLVT and at least 30% RVT of all standard cells except
-taps, fill and decap, with setup and hold met at both corners.
+taps, fill and decap, with setup and hold met at both corners. A swap that
+takes a pin over its slew limit at the slow corner is taken back, driver
+first, so that recovery leaves the electrical limits as the closed block
+met them.
 
 Units
 -----

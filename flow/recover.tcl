@@ -36,6 +36,99 @@ puts "recover: [llength $candidates] candidates"
 
 
 
+# slew
+# An RVT driver has a slower edge. Where a swap takes a pin over its slew
+# limit (run signoff_3: 22 pins at SS, up to 341 ps against 320), the
+# drivers of that pin's net, or failing that the drivers of those drivers'
+# inputs, return to their old flavour if this round swapped them. Returning
+# a cell to a faster flavour can only shorten edges, so the timing passes
+# that follow add no new slew misses.
+
+# Returns the pins over their slew limit, read from the report and checked
+# against the count of violations, so that no line goes unread.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        utl::error FLW 961 "read [llength $pins] slew violators from the report, but STA counts $count"
+    }
+    return $pins
+}
+
+# Returns the database instances that drive the net on a pin.
+proc pin_drivers {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 962 "no pin $pin_name in the block"
+    }
+    set drivers {}
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers [$other getInst]
+            }
+        }
+    }
+    return $drivers
+}
+
+# Returns cells of this round to their old flavour until no pin is over its
+# slew limit, or none of this round's cells is to blame; returns the count.
+proc revert_slew_drivers {round_name} {
+    upvar $round_name round
+    set db [ord::get_db]
+    set reverted 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set pins [slew_violators]
+        if {[llength $pins] == 0} {
+            break
+        }
+        set undo {}
+        foreach pin $pins {
+            set drivers [pin_drivers $pin]
+            foreach inst $drivers {
+                if {[dict exists $round [$inst getName]]} {
+                    dict set undo [$inst getName] 1
+                }
+            }
+            if {[dict size $undo] > 0} {
+                continue
+            }
+            foreach inst $drivers {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        foreach driver [pin_drivers [$iterm getName /]] {
+                            if {[dict exists $round [$driver getName]]} {
+                                dict set undo [$driver getName] 1
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        puts "recover: [llength $pins] pins over their slew limit, [dict size $undo] of this round's drivers return"
+        if {[dict size $undo] == 0} {
+            break
+        }
+        foreach name [dict keys $undo] {
+            lassign [dict get $round $name] inst old_master new_master
+            $inst swapMaster [$db findMaster $old_master]
+            dict unset round $name
+            incr reverted
+        }
+    }
+    return $reverted
+}
+
 # swap by slack
 # Cells are moved to RVT in rounds, from the largest setup slack down. After
 # each round the cells of this round that lie on a path under the margin
@@ -60,8 +153,8 @@ foreach threshold {600 450 340 250 180 120 80 50} {
         $inst swapMaster [$db findMaster $new_master]
     }
     puts "recover: above $threshold ps, [dict size $round] cells swapped"
+    set reverted [revert_slew_drivers round]
 
-    set reverted 0
     for {set pass 0} {$pass < 20} {incr pass} {
         lassign [worst_slacks] setup hold
         if {$setup >= $setup_margin && $hold >= $hold_margin} {
@@ -100,6 +193,10 @@ foreach threshold {600 450 340 250 180 120 80 50} {
         $threshold [dict size $round] $reverted $setup $hold]
 }
 
+set over [llength [slew_violators]]
+if {$over > 0} {
+    utl::warn FLW 963 "recovery ends with $over pins over their slew limit"
+}
 lassign [worst_slacks] setup hold
 if {$setup < $setup_margin || $hold < $hold_margin} {
     utl::warn FLW 960 [format "recovery ends with setup %.1f ps and hold %.1f ps" $setup $hold]
