@@ -10,9 +10,8 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run signoff_1 come from a block
-with 2 open routing markers at the weight macros (see the README), so they
-serve the chip's floorplan and timing but not its final sign-off.
+because each is built from it. The views of run signoff_3 come from the
+recovered block that passed sign-off (see the README).
 
 .. list-table::
    :header-rows: 1

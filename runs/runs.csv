@@ -12,3 +12,5 @@ cts_3,b1a23a4 (RTL of c96497b),global route,0.0008,0.0,0.020,0,,9145
 signoff_1,b1a23a4 (ECO and recovery from a2d1f89),sign-off of the closed block,0.0155,0.0,0.0002,0,2,9028
 signoff_1 recovered,b1a23a4 (ECO and recovery from a2d1f89),sign-off of the recovered block,0.0101,0.0,0.0106,0,2,9028
 signoff_2,0df6981,detailed route (stopped by DRT-0255),,,,0,,
+signoff_3,608df29 (recovery of 5610c7c),sign-off of the closed block,0.0315,0.0,0.0007,0,0,9008
+signoff_3 recovered,608df29 (recovery of 5610c7c),sign-off of the recovered block,0.0101,0.0,0.0085,0,0,9008
