@@ -179,6 +179,11 @@ rule, because double-width wires cannot reach the M1 clock pins of the
 7.5-track cells without breaking the M2 spacing rules. clk_cfg is a small
 tree of its own at the west edge.
 
+A register that the tree builder leaves on a net that also drives leaf
+buffers moves to the output of the nearest of those buffers, when that
+buffer lies nearer than the net's driver, so that no register clock pin
+hangs on a long trunk wire. Clock gates keep their place in the trunk.
+
 Vt plan
 ~~~~~~~
 

@@ -118,6 +118,83 @@ foreach entry $sram_parents {
 }
 global_connect
 
+# registers on the trunk
+# The tree builder can leave a register on a net that also drives leaf
+# buffers. In run signoff_3 one register of lane 0 hung on such a net, 75 um
+# from its driver, and had the worst clock-pin slew of the block (58 of
+# 60 ps at TT), beside a leaf buffer of the same net 1.3 um away. Each such
+# register moves to the output of the leaf buffer below its net that lies
+# nearest, when that buffer is nearer than the net's driver, and so gets the
+# latency of the registers on that leaf. Clock gates stay where they are.
+proc iterm_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set moved 0
+foreach root {clk_core clk_cfg} {
+    set pending [list [[$block findBTerm $root] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                        if {[string match BUF* [$master getName]] && [drives_registers [$output getNet]]} {
+                            lappend leaves $output
+                        }
+                    }
+                }
+            } elseif {[$master isSequential]} {
+                lappend registers $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $leaves] == 0} {
+            continue
+        }
+        foreach register $registers {
+            set best NULL
+            set best_distance [iterm_distance $register $driver]
+            foreach leaf $leaves {
+                set distance [iterm_distance $register $leaf]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                continue
+            }
+            puts [format "%s/%s from %s (%.1f um from its driver) to %s (%.1f um)" \
+                [[$register getInst] getName] [[$register getMTerm] getName] [$net getName] \
+                [iterm_distance $register $driver] [[$best getNet] getName] $best_distance]
+            $register connect [$best getNet]
+            incr moved
+        }
+    }
+}
+puts "$moved registers moved from trunk nets to leaf nets"
+
 # Port delays count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

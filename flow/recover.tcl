@@ -81,11 +81,23 @@ proc pin_drivers {pin_name} {
     return $drivers
 }
 
+# Returns the named cells of a round to their old flavour and takes them
+# out of the round; returns their count.
+proc return_cells {round_name names} {
+    upvar $round_name round
+    set db [ord::get_db]
+    foreach name $names {
+        lassign [dict get $round $name] inst old_master new_master
+        $inst swapMaster [$db findMaster $old_master]
+        dict unset round $name
+    }
+    return [llength $names]
+}
+
 # Returns cells of this round to their old flavour until no pin is over its
 # slew limit, or none of this round's cells is to blame; returns the count.
 proc revert_slew_drivers {round_name} {
     upvar $round_name round
-    set db [ord::get_db]
     set reverted 0
     for {set pass 0} {$pass < 10} {incr pass} {
         set pins [slew_violators]
@@ -119,12 +131,7 @@ proc revert_slew_drivers {round_name} {
         if {[dict size $undo] == 0} {
             break
         }
-        foreach name [dict keys $undo] {
-            lassign [dict get $round $name] inst old_master new_master
-            $inst swapMaster [$db findMaster $old_master]
-            dict unset round $name
-            incr reverted
-        }
+        incr reverted [return_cells round [dict keys $undo]]
     }
     return $reverted
 }
@@ -180,12 +187,7 @@ foreach threshold {600 450 340 250 180 120 80 50} {
         if {[dict size $undo] == 0} {
             break
         }
-        foreach name [dict keys $undo] {
-            lassign [dict get $round $name] inst old_master new_master
-            $inst swapMaster [$db findMaster $old_master]
-            dict unset round $name
-            incr reverted
-        }
+        incr reverted [return_cells round [dict keys $undo]]
     }
     set swapped [dict merge $swapped $round]
     lassign [worst_slacks] setup hold
