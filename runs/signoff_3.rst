@@ -88,7 +88,9 @@ Sign-off
 ``signoff run signoff/wue.toml -D flow=build/flow3`` and ``signoff run
 signoff/wue_recovered.toml -D flow=build/flow3`` were each run with
 ``--record``, which wrote runs/signoff.csv, and then once more with an
-empty signoff/pending. Both ended in SIGNOFF PASS.
+empty signoff/pending. Both ended in SIGNOFF PASS. A further run of the
+recovered block with ``--release``, whose bars leave nothing open, ended in
+SIGNOFF PASS as well.
 
 .. list-table::
    :header-rows: 1
