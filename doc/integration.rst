@@ -10,7 +10,7 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run signoff_3 come from the
+because each is built from it. The views of run signoff_4 come from the
 recovered block that passed sign-off (see the README).
 
 .. list-table::

@@ -162,8 +162,8 @@ Weaknesses
   u_update_sequencer/g_lane[0].u_lane/weight_delay[0][1], hangs directly on
   a mid-level net of lane 0's gated tree (clknet_3_4_0, 10 sinks, 117 um of
   wire from its BUFx12) instead of on a leaf net, where signoff_1 had it
-  on a 6 um leaf net (24.1 ps). The tree builder chose that clustering; the
-  clock tree stage does not yet look for registers on long mid-level nets.
+  on a 6 um leaf net (24.1 ps). The tree builder chose that clustering.
+  The clock tree stage now moves such registers (run signoff_4: 36.1 ps).
 - Hold at FF has 0.7 ps of margin on the closed block (fill port data into
   a moment macro's write data), 8 ps after recovery.
 - SRAM timing rests on the macros' typical view with a 10% derate and is an
