@@ -93,3 +93,9 @@ min = 3400
 [[goal]]
 figure = "bench_update_mparams_per_s"
 min = 3400
+
+# outline at RTL freeze: 234.36 um x 117.18 um (2:1), the die that gives a
+# starting utilization of 54% for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 27463
