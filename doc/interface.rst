@@ -205,6 +205,12 @@ weight_req_ready are 0, so a port that offers data in every cycle cannot hold
 off the change. A request for the mode that is already current completes at
 once and changes nothing.
 
+A change out of fill mode is timed from edge ``L``, the last edge at which
+fill_ready is 1. A beat accepted at ``L`` is written before the new mode is
+entered and delays the change by one cycle. For a change to idle or
+accumulate, the first edge after ``L`` with weight_req_ready = 1 is given in
+`Latency figures`_.
+
 Gradient port
 -------------
 
@@ -242,10 +248,10 @@ Fill port
 ---------
 
 In fill mode fill_ready is 1 except while a mode change is pending and while the
-core is in reset. An accepted beat writes fill_data[63:0] into the weight word
-and fill_data[127:64] into the moment word of fill_row, and writes zeros into
-its gradient word. Beats may come in any order and repeat a row. The later beat
-to a row wins.
+core is in reset. A beat accepted at edge ``a`` writes fill_data[63:0] into
+the weight word and fill_data[127:64] into the moment word of fill_row, and
+zeros into its gradient word, at edge ``a + 1``. Beats may come in any order
+and repeat a row. The later beat to a row wins.
 
 Drain port
 ----------
@@ -416,11 +422,14 @@ and three cycles of the other clock, so both sides of the register crossing
 are cleared together.
 
 While the core is in reset, grad_ready, fill_ready, weight_req_ready and
-drain_valid are 0 and weight_rsp_valid is 0. Partials and fill beats accepted
-but not yet written when the core reset is asserted are lost. A core reset in
-an update pass stops it after the last row whose write had started, and no row
-is partly updated. A core reset while a MODE request is outstanding ends the
-request: busy falls, done stays 0 and aborted is set. This includes a request
+drain_valid are 0 and weight_rsp_valid is 0. Partials accepted but not yet
+written when the core reset takes effect are lost. A fill beat is lost only if
+it is accepted at the edge at which the reset takes effect, so every beat
+accepted up to the second edge after rst_core_n falls is written. A core reset
+in an update pass stops it after the last row whose write had started, and no
+row is partly updated. A core reset in a drain pass stops it, and next_row then
+gives the number of rows taken. A core reset while a MODE request is
+outstanding ends the request: busy falls, done stays 0 and aborted is set. This includes a request
 whose mode was already entered but whose completion had not yet reached
 clk_cfg.
 
@@ -494,5 +503,7 @@ Latency figures
      - at most 8 cycles
    * - UPDATE_OVERHEAD
      - 20 cycles
-   * - MODE write accepted to busy falling, for idle, accumulate and fill with no transfer in flight
+   * - MODE write accepted to busy falling, for idle, accumulate and fill with no transfer in flight, or from fill mode with fill beats offered
      - 9 to 12 cycles of clk_cfg
+   * - change from fill to idle or accumulate, last edge with fill_ready = 1 to the first with weight_req_ready = 1
+     - 3 cycles, or 4 after a beat accepted at that edge

@@ -88,9 +88,8 @@ Bank pairs
 ~~~~~~~~~~
 
 A ``wue_bank_pair`` contains the even and odd macro wrappers, one clock gate
-and one capture register for each macro. The clock gate is enabled for an edge
-at which either macro has ce = 1, and for the edge after a read, at which the
-capture register of the read macro loads the macro output. A capture register
+and one capture register for each macro. The capture register of a read macro
+loads the macro output at the edge after the read. A capture register
 is loaded only after a read of its own macro, so it holds a read sampled at
 edge ``k`` from ``k + 1`` until the next read of that macro. This covers the
 contract of rdata_q (``k + 1`` to ``k + 2``). The two flags that mark a read
@@ -102,9 +101,34 @@ power.
 ``wue_sram_256x128`` and ``wue_sram_256x64`` connect the macros
 fakeram_256x128 and fakeram_256x64 (pins clk, ce_in, we_in, addr_in, wd_in,
 rd_out). The kit's behavioural model ORs the write data into the old word and
-drives X on rd_out after an edge without ce. Simulations outside sign-off must
-use a model that replaces the word. No client reads rd_out other than in the
+drives X on rd_out after an edge without ce. Simulations must use a model
+that replaces the word, such as ``tb/fakeram_models.sv``, which both sign-off
+configurations name for the two macros. No client reads rd_out other than in the
 cycle after its own read.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``wue_clock_gate`` whose enable is sampled for the coming edge
+of clk_core. Outside scan (test_enable = 0) a gate passes exactly the edges
+below and no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - edge passed when
+   * - one in each bank pair
+     - both macros and both capture registers
+     - either macro has ce = 1 at that edge, or either macro was read at the edge before (the capture edge)
+   * - one in each update lane
+     - every register of the lane
+     - rst, start or row_valid is 1 in the cycle that the edge ends, or row_valid was 1 in one of the ten cycles before
+
+An idle pair and an idle lane therefore receive no clock edge. In an update
+pass a lane runs from its start pulse until ten cycles after the read request
+of row 511, which covers its pipeline.
 
 Bank access by mode
 ~~~~~~~~~~~~~~~~~~~

@@ -32,6 +32,22 @@ replayed in file order. The testbench compares its own gradient sums and
 update results with the files before it drains, so the reference model and the
 testbench check each other as well as the design.
 
+Sign-off simulates the macros with ``tb/fakeram_models.sv``, which the
+``[[macro]]`` entries of both sign-off configurations name as their model. It
+stores and returns words as the kit's model does once sign-off has corrected
+it (a write replaces the word, and an edge without ce_in leaves rd_out
+unknown). It also judges the bank clock gates at the macro pins, because the
+testbench may not look inside the design. Both macros of a pair share one
+record, found by the u_even and u_odd parts of their instance names. The core
+period is taken as twice the high time of the gated clock. From the second
+core edge on, the bank pair rule of the plan (Integration, Clock gates)
+applies, and the model stops the run with ``$error`` when one of the following
+is seen:
+
+- an edge at a pair with ce_in = 0 at both macros and no read at the core edge before
+- a read with no edge at the pair one cycle later
+- ce_in = 1 half a cycle after an edge with no edge one cycle later
+
 The following checks are active in every run.
 
 .. list-table::
@@ -52,17 +68,21 @@ The following checks are active in every run.
    * - mode request
      - every STATUS read after a MODE write is busy 1 with done 0 or busy 0 with done 1, the mode field is the old, the requested or the final mode, next_row does not go back during a pass and is 0 at its end
    * - mode change time
-     - after a MODE write of idle, accumulate or fill with no transfer offered or accepted in the 8 cycles before it, every STATUS read that completes 14 or more clk_cfg cycles after the write shows busy 0. This is the 12-cycle latency figure plus two cycles, because a read returns the state from before the edge that first sees it.
+     - after a MODE write of idle, accumulate or fill with no transfer offered or accepted in the 8 cycles before it, or from fill mode with fill beats offered, every STATUS read that completes 10 or fewer clk_cfg cycles after the write shows busy 1, and every one that completes 14 or more cycles after it shows busy 0. These are the latency figures of 9 and 12 cycles plus one and two, because a read returns the state from before the edge that first sees it.
+   * - change from fill
+     - when fill_ready falls without a core reset and the request is idle or accumulate, weight_req_ready is 0 until L + 3 and 1 at L + 3, or 0 until L + 4 and 1 at L + 4 when a beat was taken at L, the last edge with fill_ready = 1
    * - reset
      - grad_ready, fill_ready, weight_req_ready, drain_valid and weight_rsp_valid 0 from four cycles after rst_core_n falls until two cycles after it rises, and cfg_ack 0 over the same window of rst_cfg_n in clk_cfg cycles
 
 Resets in traffic
 -----------------
 
-A beat is written within 8 cycles of its acceptance and a reset takes effect
-two to three cycles after its pin changes. A gradient or fill beat accepted at
-least 7 edges before rst_core_n falls must therefore reach its bank. A later
-one may be lost, and the testbench then keeps both possible states of
+A gradient beat is written within 8 cycles of its acceptance and a reset takes
+effect two to three cycles after its pin changes. A gradient beat accepted at
+least 7 edges before rst_core_n falls must therefore reach its bank. A fill
+beat is written at the edge after its acceptance, so every fill beat accepted
+up to the second edge after the pin falls must reach its banks. A later beat
+may be lost, and the testbench then keeps both possible states of
 its row and accepts whichever is drained or read. Traffic near a reset uses
 distinct rows, so that each row has at most two possible states. A weight
 response due more than two cycles after the pin falls may be missing. After
@@ -88,13 +108,13 @@ Runs
    * - ``+test=specials``
      - the generated specials case: NaN payloads, infinities, signed zeros, subnormals, overflow, ties and cancellations through accumulate and three update passes with ordinary, huge and zero operands
    * - ``+test=drain``
-     - fill in random order with gaps and repeated rows (the later beat wins), a drain under random drain_ready, a drain with drain_ready held high
+     - fill in random order with gaps and repeated rows (the later beat wins), a drain under random drain_ready, four changes from fill to idle and to accumulate with fill_valid held high (STATUS read every two and every three clk_cfg cycles), a drain with drain_ready held high
    * - ``+test=weights``
      - one weight read in every cycle in idle, in accumulate and across changes to accumulate, fill, drain and update, with grad_valid and fill_valid held high through the changes (accumulate to fill, fill to drain, accumulate to update). Every accepted request is answered. Covers a weight read in flight at an update request (DR-8) and a change to update with gradients offered in every cycle.
    * - ``+test=registers``
      - reset values, read and write of every register, unused bits and offsets, codes above 4 refused, write 1 to clear of done and refused, a request for the current mode, writes to MODE, SEED, STEP, BETA and LR during an update pass refused with the old value kept, STATUS read in every clk_cfg cycle after a MODE write (back-to-back reads and reads one cycle apart), and exactly one fall of weight_req_ready in 2 us without any access after a MODE write of update
    * - ``+test=core_reset``
-     - core reset alone in accumulate, in fill and three times during an update request, with every port offered in the first cycle after each reset. Checks banks kept, next_row, aborted set and cleared by writing 1, core_reset seen in STATUS, a MODE write refused during the reset, and a new update pass accepted and completed afterwards.
+     - core reset alone in accumulate, in fill, three times during an update request and once in a drain pass under random drain_ready, with every port offered in the first cycle after each reset. Checks banks kept, next_row (after the drain, the number of rows taken), aborted set and cleared by writing 1, core_reset seen in STATUS, a MODE write refused during the reset, and a new update pass and drain accepted and completed afterwards.
    * - ``+test=cfg_reset``
      - cfg reset alone in accumulate traffic and during two update passes, with a register access in the first cycle after each. The registers return to their reset values, the core keeps its mode, and each pass runs to its full length with its own operands. A MODE write of idle right after the reset waits for the pass and completes. A MODE write of update right after it starts a second pass with the reset values of the operands, and done follows that pass. Last, cfg_req is held at 1 through a cfg reset and cfg_ack must follow within three cycles of the reset's release.
    * - ``+test=reset_sweep +kind=core``
@@ -111,7 +131,8 @@ Mutants
 -------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic. The
-testbench catches 28 of the 30 and 18 of the 20.
+testbench and the macro model catch all 30 and all 20. The table lists those
+that needed a particular check.
 
 .. list-table::
    :header-rows: 1
@@ -119,66 +140,31 @@ testbench catches 28 of the 30 and 18 of the 20.
    * - mutant
      - draw
      - change
-     - result
+     - caught by
    * - 22, 28
      - all
      - NaN and infinity detection in the update adders
-     - caught by the specials run, whose case opposes infinities in both adds of every lane (rows 6 to 8)
+     - the specials run, whose case opposes infinities in both adds of every lane (rows 6 to 8)
    * - 27
      - all
      - status row flag of the mode control held at 1 outside a core reset
-     - caught by the mode change time check, which fails in 11 of the 12 runs
+     - the mode change time check. Busy then falls up to 15 cycles after a quiet MODE write, because each change waits for the status word already in flight.
    * - 2
      - all
      - read-pending bit of the even moment bank stuck at 1
-     - survives
+     - the macro model, at the second core edge (moment gate open with no access)
    * - 18
      - all
      - test enable of the gradient banks' clock gate stuck at 1
-     - survives
+     - the macro model, at the second core edge (gradient gate open with no access)
    * - 93
      - control
      - read-pending term inverted in the enable of the gradient banks' clock gate
-     - survives
+     - the macro model, at the second core edge (gradient gate open with no access and no read before)
    * - 109
      - control
      - fill busy ignored in the mode change
-     - survives
-
-With mutant 27 the core sends a status word on every round trip of the
-crossing, and each change of mode waits for the word already in flight. Busy
-then falls up to 15 cycles after a MODE write with no transfer in flight,
-against at most 12.
-
-The four survivors change nothing that a port shows.
-
-Mutant 2 keeps the moment banks' clock running and reloads the even capture
-register in every cycle. The update lanes sample that register at the edge
-after the capture, before a reload can change it, and the drain port takes
-moments from the macro outputs.
-
-Mutant 18 also clocks the gradient macros in idle cycles. Their outputs then
-change at edges where nothing samples them, and the capture register still
-loads only while a read is pending.
-
-Mutant 93 closes the gradient banks' clock gate in the cycle after a read that
-no other access follows, and opens it in idle cycles instead. The capture
-register that it then fails to load is read only by the update lanes. An
-update pass accesses the gradient banks in every cycle from its first read to
-its last write, so none of its captures is skipped. Accumulate takes its
-operand straight from the macro output at the edge after the read, and that
-output is the same with either enable. The returns runs already make many
-isolated gradient reads in accumulate and check every sum.
-
-Mutant 109 lets a change leave fill mode without waiting for the last fill
-beat. That beat can be accepted at the edge after the core takes up the
-request and is written at the next edge. The change cannot happen before that
-edge, because it waits one cycle after the take-up for a late beat on any port.
-The bank multiplexers still select the fill port at that edge, so the beat is
-written and the new mode is only entered one or two cycles earlier. The
-interface specification gives no time for a change with a beat in flight, and
-the weights and reset_sweep runs already make such changes and drain every row
-afterwards.
+     - the change from fill check in the drain run, where weight_req_ready rises at L + 3 after a beat taken at L
 
 Not checked
 -----------
@@ -187,11 +173,19 @@ Not checked
   the sums. grad_ready is checked cycle by cycle only in the steady stream of
   the workload run. The 8-cycle bound from acceptance to bank write is
   internal and is held by the assertion in the RTL.
-- The specification gives no latency from a fill beat to its bank write. The
-  testbench assumes the 8 cycles of the gradient port when it decides which
-  fill beats a core reset may cut short.
-- The reset value of done, scan_out and scan shift are not checked here.
-- Only the upper bound of the time from a MODE write to busy falling is
-  checked, not the lower bound of 9 cycles.
-- A core reset during a drain pass is not exercised.
+- The clock gates of the update lanes are not checked directly. A lane's
+  gated clock reaches no port and no macro pin. An extra edge only moves lane
+  registers whose contents reach the banks at the write edges of an update
+  pass alone, and a missing edge in a pass shows in the update results, which
+  are checked.
+- An access at a pair whose gate was closed in the cycle before is not flagged
+  by the macro model if its edge is missing, because the model then sees no
+  clock in that cycle. The lost read or write shows in the weight read and
+  drain checks, except a repeated read of the word that the macro already
+  holds.
+- The time from a MODE write to busy falling is checked only from idle, from
+  accumulate with no beat in flight and from fill, and the port timing of a
+  change only out of fill to idle or accumulate.
+- The reset value of done, scan_out and scan shift are not checked here, nor
+  the clock gates with test_enable = 1.
 - The runs use the default LANES = 4.

@@ -14,9 +14,11 @@ gds = "$flow/results/asap7/wue/$stage/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_models.sv"]
 
 [[mode]]
 name = "func"

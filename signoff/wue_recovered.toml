@@ -19,9 +19,11 @@ reason = "leakage recovery only swaps cells to RVT twins of the same footprint, 
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_models.sv"]
 
 [[mode]]
 name = "func"

@@ -6,7 +6,9 @@ module wue_tb;
   localparam int WEIGHT_LATENCY = 4;
   localparam int ACCUMULATE_LATENCY = 8;
   localparam int UPDATE_OVERHEAD = 20;
+  localparam int CHANGE_LATENCY_MIN = 9;
   localparam int CHANGE_LATENCY_MAX = 12;
+  localparam int FILL_RESET_EDGES = 2;
   localparam real RESET_MIN_NS = 32.0;
   localparam real CFG_PERIOD_NS = 4.0;
 
@@ -479,6 +481,13 @@ module wue_tb;
   int weight_ready_falls = 0;
   int last_transfer_edge = -1000;
   bit weight_ready_prev = 1'b0;
+  bit fill_ready_prev = 1'b0;
+  bit fill_taken_prev = 1'b0;
+  int weight_ready_due = 0;
+  int fill_last_edge = 0;
+  int drain_transfers = 0;
+  logic [2:0] request_code = MODE_IDLE;
+  logic [2:0] request_old = MODE_IDLE;
   bit grad_record = 1'b0;
   int grad_edges[$];
 
@@ -546,7 +555,7 @@ module wue_tb;
     known_wm[r] = 1'b1;
     alt_on[r] = 1'b0;
     fill_accepted++;
-    if (core_pin_low)
+    if (core_pin_low && core_edge > core_fall_edge + FILL_RESET_EDGES)
       make_uncertain(entry);
   endfunction
 
@@ -567,7 +576,7 @@ module wue_tb;
   // beats and requests that a falling core reset may cut short
   function automatic void core_reset_asserted();
     foreach (history[i])
-      if (history[i].edge_index > core_fall_edge - (ACCUMULATE_LATENCY - 1))
+      if (!history[i].is_fill && history[i].edge_index > core_fall_edge - (ACCUMULATE_LATENCY - 1))
         make_uncertain(history[i]);
     foreach (weight_pending[i])
       if (weight_pending[i].edge_index + WEIGHT_LATENCY > core_fall_edge + 2)
@@ -658,6 +667,25 @@ module wue_tb;
     endcase
   endfunction
 
+  // a change out of fill waits for a beat taken at the last edge with fill_ready high
+  function automatic void check_fill_change(input real now);
+    if (core_near_reset(now)) begin
+      weight_ready_due = 0;
+      return;
+    end
+    if (fill_ready_prev && !fill_ready && (request_code == MODE_IDLE || request_code == MODE_ACCUMULATE)) begin
+      fill_last_edge = core_edge - 1;
+      weight_ready_due = fill_last_edge + (fill_taken_prev ? 4 : 3);
+    end
+    if (weight_ready_due == 0)
+      return;
+    if (weight_req_ready != (core_edge == weight_ready_due))
+      fail($sformatf("weight_req_ready %0d at L + %0d after the change from fill, expected 1 first at L + %0d",
+                     weight_req_ready, core_edge - fill_last_edge, weight_ready_due - fill_last_edge));
+    if (weight_req_ready || core_edge >= weight_ready_due)
+      weight_ready_due = 0;
+  endfunction
+
   function automatic void count_update_pass();
     if (!update_armed)
       return;
@@ -693,6 +721,7 @@ module wue_tb;
       check_drain(now);
       check_mode_ports(now);
       count_update_pass();
+      check_fill_change(now);
       if (grad_taken)
         accept_grad();
       if (fill_taken)
@@ -702,7 +731,11 @@ module wue_tb;
     end
     if (grad_taken || fill_taken || weight_taken)
       last_transfer_edge = core_edge;
+    if (drain_taken)
+      drain_transfers++;
     weight_ready_prev = weight_req_ready;
+    fill_ready_prev = fill_ready;
+    fill_taken_prev = fill_taken;
     while (history.size() > 0 && history[0].edge_index < core_edge - 32)
       void'(history.pop_front());
   end
@@ -1000,19 +1033,21 @@ module wue_tb;
   endtask
 
   // mode requests
-  logic [2:0] request_code = MODE_IDLE;
-  logic [2:0] request_old = MODE_IDLE;
   bit request_timed = 1'b0;
   real mode_written_at = 0.0;
-  bit change_quiet = 1'b0;
+  bit change_timed = 1'b0;
 
-  // no transfer offered or in flight
-  function automatic bit transfers_idle(input real now);
-    if (grad_queue.size() != 0 || grad_valid || fill_queue.size() != 0 || fill_valid)
+  // no transfer offered or in flight, except fill beats in fill mode
+  function automatic bit change_time_defined(input real now);
+    bit from_fill;
+    from_fill = core_mode == MODE_FILL;
+    if (grad_queue.size() != 0 || grad_valid)
+      return 1'b0;
+    if (!from_fill && (fill_queue.size() != 0 || fill_valid))
       return 1'b0;
     if (weight_rate != 0 || weight_req_valid)
       return 1'b0;
-    if (core_edge - last_transfer_edge <= ACCUMULATE_LATENCY)
+    if (!from_fill && core_edge - last_transfer_edge <= ACCUMULATE_LATENCY)
       return 1'b0;
     return !core_near_reset(now) && !cfg_pin_low && now > cfg_rise_time + 4.0 * CFG_PERIOD_NS;
   endfunction
@@ -1030,6 +1065,7 @@ module wue_tb;
     settled = 1'b0;
     if (code == MODE_DRAIN) begin
       drain_next = 0;
+      drain_transfers = 0;
       drain_seen = 1'b0;
       drain_last_edge = -1;
       drain_steady = drain_rate >= 100;
@@ -1047,8 +1083,8 @@ module wue_tb;
       fail($sformatf("MODE write of %0d not acknowledged", code));
     reg_mode = code;
     mode_written_at = cfg_completed_at;
-    change_quiet = completed && (code == MODE_IDLE || code == MODE_ACCUMULATE || code == MODE_FILL)
-                   && transfers_idle($realtime);
+    change_timed = completed && (code == MODE_IDLE || code == MODE_ACCUMULATE || code == MODE_FILL)
+                   && change_time_defined($realtime);
   endtask
 
   task automatic finish_mode(input bit gap, input int limit);
@@ -1068,11 +1104,12 @@ module wue_tb;
       reads++;
       check_status_format(status);
 
-      // a read returns the state from before the edge that first sees it, which lets busy show 1 for two more cycles
+      // a read returns the state from before the edge that first sees it, one or two cycles behind busy itself
       elapsed = int'((cfg_completed_at - mode_written_at) / CFG_PERIOD_NS);
-      if (change_quiet && status[BUSY] && elapsed >= CHANGE_LATENCY_MAX + 2)
-        fail($sformatf("busy still 1 %0d cycles after the MODE write of %0d with no transfer in flight", elapsed,
-                       request_code));
+      if (change_timed && status[BUSY] && elapsed >= CHANGE_LATENCY_MAX + 2)
+        fail($sformatf("busy still 1 %0d cycles after the MODE write of %0d", elapsed, request_code));
+      if (change_timed && !status[BUSY] && elapsed <= CHANGE_LATENCY_MIN + 1)
+        fail($sformatf("busy 0 only %0d cycles after the MODE write of %0d", elapsed, request_code));
 
       if (status[REFUSED] || status[ABORTED] || status[CORE_RESET])
         fail($sformatf("STATUS %08x after the MODE write of %0d: refused, aborted or core_reset set", status,
@@ -1106,7 +1143,7 @@ module wue_tb;
       cfg_req = 1'b0;
     end
     core_mode = final_mode;
-    change_quiet = 1'b0;
+    change_timed = 1'b0;
     if (request_code == MODE_UPDATE) begin
       if (status[24:16] != 0)
         fail($sformatf("next_row %0d after a complete update pass", status[24:16]));
@@ -1462,6 +1499,19 @@ module wue_tb;
     drain_rate = 40;
     request_mode(MODE_DRAIN);
 
+    // changes out of fill with fill_valid held high
+    for (int i = 0; i < 4; i++) begin
+      request_mode(MODE_FILL);
+      for (int k = 0; k < 200; k++)
+        push_fill(int'($urandom_range(ROWS - 1)), random_fill_word(), 0);
+      wait_core(20 + int'($urandom_range(20)));
+      if (i < 2)
+        request_mode(i == 0 ? MODE_IDLE : MODE_ACCUMULATE);
+      else
+        request_mode_spaced(i == 2 ? MODE_IDLE : MODE_ACCUMULATE);
+      flush_fill();
+    end
+
     // drain_ready held high
     request_mode(MODE_FILL);
     for (int i = 0; i < 64; i++)
@@ -1763,6 +1813,33 @@ module wue_tb;
       if (status[ABORTED])
         fail("writing 1 to STATUS bit 6 did not clear aborted");
     end
+
+    // core reset in a drain pass, with every port offered as it ends
+    drain_rate = 70;
+    start_mode(MODE_DRAIN, {29'h0, MODE_DRAIN}, 1'b0, 1'b0);
+    start = 40 + int'($urandom_range(400));
+    while (drain_next < start)
+      @(negedge clk_core);
+    weight_rate = 100;
+    for (int i = 0; i < 20; i++) begin
+      push_grad(int'($urandom_range(ROWS - 1)), random_partials(), 0);
+      push_fill(int'($urandom_range(ROWS - 1)), random_fill_word(), 0);
+    end
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    core_mode = MODE_IDLE;
+    settled_mode = MODE_IDLE;
+    settled = 1'b1;
+    wait_recovered(status);
+    if (!status[ABORTED] || status[DONE] || status[2:0] != MODE_IDLE)
+      fail($sformatf("STATUS %08x after a core reset in a drain pass, expected aborted in idle", status));
+    if (int'(status[24:16]) != drain_transfers % ROWS)
+      fail($sformatf("next_row %0d after a core reset in a drain pass that handed over %0d rows", status[24:16],
+                     drain_transfers));
+    clear_flags();
+    flush_grad();
+    flush_fill();
+    stop_weights();
+    drain_rate = 100;
 
     // a new request is accepted and completes
     write_operands($urandom, $urandom, 16'h3f00, 16'h3f80);
