@@ -54,8 +54,9 @@ recover:
 	cp $(RECOVERED_RESULTS)/6_1_fill.sdc $(RECOVERED_RESULTS)/6_final.sdc
 
 # hand-off views
-# Each corner's Liberty and SPEF are written in a session of their own,
-# because a session with both corners gives the fast model slow delays.
+# Each corner's Liberty and SPEF, and each mode's constraints, are written
+# in a session of their own, because a session with both corners gives the
+# fast model slow delays.
 # They are written from the recovered block, which is the one handed off.
 VIEWS ?= $(CURDIR)/build/views
 VIEWS_RESULTS ?= $(RECOVERED_RESULTS)
@@ -68,6 +69,10 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/wue.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/wue.v
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views.log 2>&1
+	for mode in func shift; do \
+		WUE_SDC_MODE=$$mode $(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views_$$mode.log 2>&1 || exit 1; \
+		test -s $(VIEWS)/wue_$$mode.sdc || exit 1; \
+	done
 	for corner in slow fast; do \
 		WUE_CORNER=$$corner $(VIEWS_ENV) $(VIEWS_OPENROAD) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
@@ -77,9 +82,10 @@ views:
 
 # sign-off
 # Rebuilds the block from its sources through the ECO and leakage recovery,
-# writes the hand-off views, then runs the sign-off command on the closed and
-# the recovered block side by side, and the project's own checks, and fails
-# if any fails.
+# writes the hand-off views, then runs the sign-off command with the release
+# bars on the closed and the recovered block side by side, and the project's
+# own checks, and fails if any fails. The release bars compare the figures
+# with runs/signoff.csv, which a run with --record writes.
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(ORFS) finish
@@ -87,8 +93,8 @@ signoff:
 	$(MAKE) --no-print-directory recover
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run signoff/wue.toml -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue.log 2>&1 & closed=$$!; \
-	signoff run signoff/wue_recovered.toml -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue_recovered.log 2>&1 & recovered=$$!; \
+	signoff run signoff/wue.toml --release -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue.log 2>&1 & closed=$$!; \
+	signoff run signoff/wue_recovered.toml --release -D flow=$(FLOW_WORK) > $(FLOW_WORK)/signoff_wue_recovered.log 2>&1 & recovered=$$!; \
 	$(MAKE) --no-print-directory own-checks CHECKS_ODB=$(RECOVERED_RESULTS)/6_final.odb \
 		CHECKS_VT_BEFORE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	wait $$closed || status=1; \

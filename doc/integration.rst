@@ -27,7 +27,7 @@ recovered block that passed sign-off (see the README).
      - pins on M5 and M7 (north) and M4 and M6 (west), obstructions up to M7, supply pins on the M9 straps
    * - timing
      - wue_slow.lib, wue_fast.lib
-     - one corner per file, each written in a session of its own, from constraints without a driving cell
+     - func mode, one corner per file (see `Timing views`_), each written in a session of its own, from constraints without a driving cell
    * - netlist
      - wue.v
      - the routed netlist, scan chains stitched
@@ -35,11 +35,38 @@ recovered block that passed sign-off (see the README).
      - wue_slow.spef, wue_fast.spef
      - extracted from the routed layout
    * - constraints
-     - wue.sdc
-     - the block's constraints as the final stage read them; constraints/wue.sdc gives the func and shift modes
+     - wue_func.sdc, wue_shift.sdc
+     - the constraints of constraints/wue.sdc resolved for one mode each, with the clock tree propagated
    * - cell counts
      - vt_cells_closed.txt, vt_cells_recovered.txt
      - standard cells by threshold voltage (SLVT, LVT, RVT), without taps, fill and decap, before and after leakage recovery
+
+Timing views
+------------
+
+Each Liberty view is a timing model of the routed block in one mode at one
+corner, with the parasitics extracted at that corner. The macros inside it
+are timed from their typical view at every corner, because the kit has no
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - corner
+     - standard cells
+   * - wue_slow.lib
+     - func
+     - slow
+     - SS, 0.63 V, 100 C
+   * - wue_fast.lib
+     - func
+     - fast
+     - FF, 0.77 V, 0 C
+
+The shift mode has no Liberty view. At the chip level it is timed from the
+netlist, the SPEF and wue_shift.sdc, with both clocks at 10 ns.
 
 Abutment and pins
 -----------------

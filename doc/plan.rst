@@ -196,6 +196,20 @@ takes a pin over its slew limit at the slow corner is taken back, driver
 first, so that recovery leaves the electrical limits as the closed block
 met them.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired with a margin of 20 ps at both corners, once after the
+clock tree, again at global route, and finally by the ECO stage on the routed
+and extracted database. The macros' hold requirement comes from their
+typical view at every corner, so the margin matters most at their inputs,
+which are fed by short paths from the fill, drain and bank registers. The
+ECO stage moves cells on the paths under the margin to RVT where their setup
+slack exceeds 60 ps. It adds buffers only for a real hold miss, because each
+buffer costs a detailed route of the whole block. Leakage recovery takes back
+any swap that brings a path under the margin, or under the ECO stage's worst
+hold slack where that is lower.
+
 Units
 -----
 

@@ -68,6 +68,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 
 # timing repair, in ps
 export HOLD_SLACK_MARGIN = 20
+export WUE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -7,8 +7,14 @@ puts [format "eco: start setup %.1f ps, hold %.1f ps" $setup_before $hold_before
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
+# Hold is repaired to the flow's own margin at both corners, because the
+# hold requirement of the macro inputs rests on a typical view alone. Only
+# flavour swaps serve below the margin. New buffers are kept for real
+# misses, because routing 20 of them on this block began with 627 spacing
+# markers on M1 and M2 and cleared 24 in a 12-minute iteration.
 set setup_margin 5.0
-set hold_margin 0.0
+set hold_margin $::env(WUE_HOLD_MARGIN)
+report_hold_margin eco $hold_margin
 
 # flavour swaps
 # Cells on failing setup paths move to SLVT, and on failing hold paths to
@@ -64,7 +70,12 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
 
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 5 -repair_tns 100 -verbose
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    }
+    if {$hold_before < 0} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    }
 
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -103,12 +114,19 @@ if {$setup_before < 0 || $hold_before < 0} {
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers > 0} {
+        utl::error FLW 970 "the ECO route leaves $markers violations"
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
 
 lassign [worst_slacks] setup_after hold_after
 puts [format "eco: end setup %.1f ps, hold %.1f ps, with the start parasitics on nets that were not routed again" $setup_after $hold_after]
+report_hold_margin eco $hold_margin
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -10,3 +10,6 @@ foreach corner {slow fast} {
 }
 report_clock_latency -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source $::env(FLOW_DIR)/routed.tcl
+report_hold_margin final $::env(WUE_HOLD_MARGIN)

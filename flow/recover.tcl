@@ -142,8 +142,15 @@ proc revert_slew_drivers {round_name} {
 # return to their old flavour. A first trial that swapped every cell with
 # more than 300 ps of slack at once ended 141 ps short, so the rounds start
 # high and step down slowly.
+# A swap is taken back when its path ends under the hold margin, even where
+# the ECO stage left other paths under it. Swaps off a path still change its
+# loads, and moved the worst hold slack by less than 0.1 ps in a trial on
+# the signoff_4 database, so the end check allows 0.5 ps.
 set setup_margin 10.0
-set hold_margin 0.0
+set hold_margin $::env(WUE_HOLD_MARGIN)
+lassign [worst_slacks] setup_start hold_start
+set hold_floor [expr {min($hold_margin, $hold_start - 0.5)}]
+report_hold_margin recover $::env(WUE_HOLD_MARGIN)
 set swapped {}
 foreach threshold {600 450 340 250 180 120 80 50} {
     # slacks are all read before the first swap, because each read after a
@@ -200,10 +207,11 @@ if {$over > 0} {
     utl::warn FLW 963 "recovery ends with $over pins over their slew limit"
 }
 lassign [worst_slacks] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_floor} {
     utl::warn FLW 960 [format "recovery ends with setup %.1f ps and hold %.1f ps" $setup $hold]
 }
 puts "recover: [dict size $swapped] cells moved to RVT"
+report_hold_margin recover $::env(WUE_HOLD_MARGIN)
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -11,8 +11,20 @@ proc load_routed_block {results} {
     }
 }
 
+# Returns the worst setup and hold slack over the reported paths. After
+# swapMaster the incremental worst slack of the timer can hold values that no
+# path shows and that a fresh load of the same database does not give (a
+# setup slack of -1264 ps against +17.3 ps, after 738 swaps for hold).
 proc worst_slacks {} {
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set slacks {}
+    foreach delay {max min} {
+        set worst 1e30
+        foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+        lappend slacks $worst
+    }
+    return $slacks
 }
 
 # Returns the buffers, inverters and gates of both clock trees, by name.
@@ -95,4 +107,39 @@ proc cell_slack {inst} {
         }
     }
     return $worst
+}
+
+# Prints, for each corner, the worst hold slack and the count of endpoints
+# under the margin, over all endpoints and over macro inputs alone.
+proc report_hold_margin {stage margin} {
+    foreach corner {slow fast} {
+        set worst 1e30
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+        set count 0
+        set macro_count 0
+        set macro_worst ""
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+            incr count
+            set instance [[$path_end pin] instance]
+            if {$instance eq "NULL"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $instance]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                incr macro_count
+                set slack [sta::time_sta_ui [$path_end slack]]
+                if {$macro_worst eq "" || $slack < $macro_worst} {
+                    set macro_worst $slack
+                }
+            }
+        }
+        set macro_text ""
+        if {$macro_count > 0} {
+            set macro_text [format ", worst %.1f ps" $macro_worst]
+        }
+        puts [format "%s: hold at the %s corner, worst %.1f ps, %d endpoints under %.0f ps, %d of them macro inputs%s" \
+            $stage $corner $worst $count $margin $macro_count $macro_text]
+    }
 }

@@ -1,6 +1,7 @@
-# Run once for each corner (WUE_CORNER slow or fast), and once with
-# WUE_CORNER unset for the corner-free views. A session with both corners
-# loaded writes the slow clock-to-output into the fast model.
+# Run once for each corner (WUE_CORNER slow or fast), once for each mode's
+# constraints (WUE_SDC_MODE func or shift), and once with neither for the
+# abstract. A session with both corners loaded writes the slow
+# clock-to-output into the fast model, and constraints read twice add up.
 set results $::env(WUE_RESULTS)
 set views $::env(WUE_VIEWS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -28,15 +29,20 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_db $results/6_final.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# constraints of one mode, resolved
+if {[info exists ::env(WUE_SDC_MODE)]} {
+    set ::env(WUE_MODE) $::env(WUE_SDC_MODE)
+    set ::clock_tree_built 1
+    read_sdc $::env(WUE_SDC)
+    write_sdc -no_timestamp $views/wue_$::env(WUE_MODE).sdc
+    exit
+}
+
+# abstract
 if {$corner eq ""} {
-    # corner-free views
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     write_abstract_lef -bloat_occupied_layers $views/wue.lef
-    set ::env(WUE_MODE) func
-    set ::clock_tree_built 1
-    read_sdc $::env(WUE_SDC)
-    write_sdc -no_timestamp $views/wue.sdc
     exit
 }
 
