@@ -16,3 +16,5 @@ signoff_3,608df29 (recovery of 5610c7c),sign-off of the closed block,0.0315,0.0,
 signoff_3 recovered,608df29 (recovery of 5610c7c),sign-off of the recovered block,0.0101,0.0,0.0085,0,0,9008
 signoff_4,3383e6a,sign-off of the closed block (one make signoff),0.0252,0.0,0.0004,0,0,9014
 signoff_4 recovered,3383e6a,sign-off of the recovered block (one make signoff),0.0102,0.0,0.0095,0,0,9014
+release_1,298abe6,sign-off of the closed block (one make signoff; release 1.0),0.0173,0.0,0.0157,0,0,9014
+release_1 recovered,298abe6,sign-off of the recovered block (one make signoff; release 1.0),0.0102,0.0,0.0157,0,0,9014
