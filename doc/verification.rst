@@ -131,7 +131,8 @@ Mutants
 -------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic. The
-testbench and the macro model catch all 30 and all 20. The table lists those
+testbench and the macro model catch all 30 and all 20 in run release_1, on
+both configurations. The table lists those
 that needed a particular check.
 
 .. list-table::

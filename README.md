@@ -8,63 +8,85 @@ that applies a momentum step with stochastic rounding to the BF16 moments and
 weights. It is one flat ASAP7 block at 850 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![recovered layout, run signoff_4](runs/signoff_4.png)
+![recovered layout, run release_1](runs/release_1.png)
 
-The picture is the routed and recovered block of run signoff_4: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
+The picture is the routed and recovered block of run release_1: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
 
-## Targets and results
+## Release 1.0
 
-All figures come from run signoff_4, one `make signoff` from a clean build
-folder on commit 3383e6a (RTL of c96497b). Timing, power, IR and clock figures
-are the sign-off command's. Bench, coverage and mutant figures come from the
-same sign-off runs. SRAM timing rests on the macros' typical view and is an
-estimate. The run record is runs/signoff_4.rst.
+Release 1.0 is commit 298abe6. All figures below come from run release_1,
+one `make signoff` of that commit in a clean clone with an empty build
+folder (RTL of c96497b). Timing, power, IR and clock figures are the
+sign-off command's, with `--release`. Bench, coverage and mutant figures
+come from the same sign-off runs. SRAM timing rests on the macros' typical
+view and is an estimate. The run record is runs/release_1.rst, and
+runs/signoff.csv was recorded from the same databases.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | signoff_4 |
-| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.025 / +0.010 ns | signoff_4 |
-| hold at SS, TT, FF | 0 ns | +0.0004 / +0.009 ns worst (FF) | signoff_4 |
-| shift mode (100 MHz) | setup and hold met | +3.74 / +3.61 ns setup, hold as in func | signoff_4 |
-| clock-pin slew at TT | 60 ps | 36.1 / 36.0 ps | signoff_4 |
-| port register skew, clk_core | 5% of the period or 30 ps | 40 ps against 58.8 ps | signoff_4 |
-| data-pin slew | Liberty's 320 ps | 285 / 281 ps worst at SS | signoff_4 |
-| routing | no violation | 0 / 0 | signoff_4 |
-| DRC, LVS | no class of error beyond a stock block's | pass / pass | signoff_4 |
-| static IR drop | 2% per rail (14 mV) | 1.14% VDD, 1.02% VSS at 62.0 mW | signoff_4 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 24.6%, RVT 55.5% before; SLVT 5.9%, RVT 89.9% after | signoff_4 (own check) |
-| leakage at TT | recovered | 0.995 mW before, 0.831 mW after | signoff_4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_1 |
+| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.017 / +0.010 ns | release_1 |
+| hold at SS, TT, FF | 0 ns | +0.016 / +0.016 ns worst (FF) | release_1 |
+| shift mode (100 MHz) | setup and hold met | +3.74 / +3.61 ns setup (an output), hold as in func | release_1 |
+| clock-pin slew at TT | 60 ps | 36.1 / 36.0 ps | release_1 |
+| port register skew, clk_core | 5% of the period or 30 ps | 40 ps against 58.8 ps | release_1 |
+| data-pin slew | Liberty's 320 ps | 285 / 281 ps worst at SS | release_1 |
+| routing | no violation | 0 / 0 | release_1 |
+| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_1 |
+| static IR drop | 2% per rail (14 mV) | 1.14% VDD, 1.02% VSS at 62.0 mW | release_1 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 24.5%, RVT 56.6% before; SLVT 6.0%, RVT 89.8% after | release_1 (own check) |
+| leakage at TT | recovered | 0.992 mW before, 0.831 mW after | release_1 |
 | accumulate throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (one row per cycle) | bench run workload |
 | update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (512 + 20 cycles a pass) | bench run workload |
 | accumulate latency | at most 8 cycles | held by the RTL assertion in all twelve runs and by the pipeline model | bench, make model |
-| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 72,350 placed with hold buffers | signoff_4 |
-| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 56.8% after routing | CI, signoff_4 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | signoff_4 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | signoff_4 |
+| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 72,350 placed with hold buffers | release_1 |
+| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_1 |
+| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 56.8% after routing | CI, release_1 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_1 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_1 |
 
 ## Status
 
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
-that is handed off (`signoff/wue_recovered.toml`) are **signed off**: each
-ended in SIGNOFF PASS on the database of run signoff_4, built by one
-`make signoff` of commit 3383e6a, with signoff/pending empty and their
-figures recorded in runs/signoff.csv. RTL freeze is declared at commit
-c96497b: the RTL has not changed since, every full run was made from it, and
-any later RTL change needs a reason from a report, a review or a failing
-test.
+that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
+release 1.0: each ended in SIGNOFF PASS with `--release` on the databases of
+run release_1, with signoff/pending empty. RTL freeze is declared at commit
+c96497b, and the RTL has not changed since.
 
-- Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the
-  design review table (doc/design_review.rst, rows DR, SR, BR, CR and RR),
-  the bit-exact reference model, both Murphi models, the complete RTL at full
-  size (LANES = 4), the twelve-run testbench, constraints for the func and
-  shift modes, and `make signoff`: scan, clock tree, routing, an ECO stage,
-  leakage recovery, GDS, the hand-off views, both sign-off runs in func and
-  shift at every corner, and the project's own checks.
-- Open: no sign-off item. Hold at FF has 0.4 ps of margin on the closed
-  block (9 ps after recovery), on a path into a macro whose hold requirement
-  comes from its typical view; see runs/signoff_4.rst.
+Closed:
+
+- the specification (doc/interface.rst) and plan (doc/plan.rst), the design
+  review table (doc/design_review.rst, rows DR, SR, BR, CR and RR), the
+  bit-exact reference model and both Murphi models
+- the complete RTL at full size (LANES = 4), and the twelve-run testbench
+  with its macro model, which checks the bank clock gates
+- constraints for the func and shift modes, and one resolved SDC for each
+  among the hand-off views
+- `make signoff`: scan, clock tree, routing, the ECO stage with hold repair
+  to the flow's 20 ps margin, leakage recovery, GDS, the hand-off views, both
+  sign-off runs with the release bars, and the project's own checks
+
+Known and not fixed:
+
+- Hold at FF stays under the flow's 20 ps margin on 23 endpoints of the
+  recovered block (worst 15.7 ps). Two are macro write-data inputs (18.9 ps)
+  and the rest scan inputs of the bank capture registers. Every cell on those
+  paths is RVT already, and new delay cells would need a routed ECO, whose
+  trial did not converge (runs/release_1.rst).
+- The clock tree stage inserts 10,441 hold buffers, most on scan inputs,
+  because the chains are stitched by placement without regard to the clock
+  tree (runs/cts_3.rst).
+- SRAM timing comes from the macros' typical view alone, with a derate, and
+  is an estimate at the slow and fast corners.
+- DRC runs the deck on 58 of the 288 windows that the sign-off command draws.
+  The rest of the die was not checked by the deck.
+- The IR drop of 1.14% is measured with every M9 pin held at the supply, so
+  the chip's grid adds its own drop on top.
 - The cell count is 25% over the estimate of about 50,000 at the full
   LANES = 4; nothing is padded or cut to meet it.
+- The lane clock gates are specified but not checked by the testbench,
+  because their gated clock reaches no port or macro pin
+  (doc/verification.rst).
 
 ## Repository
 
@@ -72,7 +94,7 @@ test.
 |---|---|
 | doc/ | specification (`interface.rst`), plan (`plan.rst`), design review (`design_review.rst`), integration notes |
 | rtl/ | SystemVerilog, one module per file, top `wue` |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench and the macros' simulation model |
 | model/ | bit-exact Python reference model and the two Murphi models |
 | tests/cases/ | testbench vectors and their generator |
 | constraints/ | SDC for the func and shift modes |
@@ -93,5 +115,10 @@ Icarus Verilog and rumur (Debian package).
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make cts`, `make route`, `make final` | flow stages into build/flow |
 | `make eco`, `make recover` | the ECO and leakage recovery stages on the routed block, each with its final report and GDS |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and per-Vt cell counts before and after recovery, into build/views |
-| `make signoff` | the whole flow from a clean checkout through ECO and recovery to GDS and views, both sign-off runs and the project's own scripts |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, one SDC per mode and per-Vt cell counts before and after recovery, into build/views |
+| `make signoff` | the whole flow from a clean checkout through ECO and recovery to GDS and views, both sign-off runs with `--release`, and the project's own scripts |
+
+The release bars compare the figures of a run with runs/signoff.csv. After a
+change that moves them, the record is written by
+`signoff run signoff/NAME.toml --record -D flow=build/flow` for each
+configuration, on the databases that `make signoff` built.
