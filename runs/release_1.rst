@@ -152,7 +152,10 @@ its bounds. DRC ran the deck on 58 of the 288 windows that the command draws
 and notes 30,491 markers in 17 rules that stock blocks also break. The
 release run was made in a clone with no limits lock beside it, so its lock
 check read N/A. The two ``--record`` runs were made from the main checkout
-at the same commit, where the lock check passed.
+at the same commit, where the lock check passed. Two more runs with
+``--release`` from the main checkout on the same databases, against the new
+record, ended in SIGNOFF PASS as well (29 and 30 checks passed, lock and
+record among them).
 
 The own checks passed on the recovered database: scan flush of 9 chains
 (6,952 flops, 914 cycles), the four-state reset simulation on RTL, the

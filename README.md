@@ -50,7 +50,8 @@ runs/signoff.csv was recorded from the same databases.
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
 that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
 release 1.0: each ended in SIGNOFF PASS with `--release` on the databases of
-run release_1, with signoff/pending empty. RTL freeze is declared at commit
+run release_1, with signoff/pending empty, and again against the record
+that those databases wrote. RTL freeze is declared at commit
 c96497b, and the RTL has not changed since.
 
 Closed:
