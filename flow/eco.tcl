@@ -8,60 +8,66 @@ report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
 # Hold is repaired to the flow's own margin at both corners, because the
-# hold requirement of the macro inputs rests on a typical view alone. Only
-# flavour swaps serve below the margin. New buffers are kept for real
-# misses, because routing 20 of them on this block began with 627 spacing
-# markers on M1 and M2 and cleared 24 in a 12-minute iteration.
+# hold requirement of the macro inputs rests on a typical view alone.
+# Flavour swaps come first, since they need no placement or routing. What
+# they leave under the margin gets new delay cells and a detailed route,
+# whose router works over the whole block again (about 50 minutes here), and
+# a second round of swaps on the parasitics of the new routing.
 set setup_margin 5.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco $hold_margin
 
-# flavour swaps
-# Cells on failing setup paths move to SLVT, and on failing hold paths to
-# RVT where their setup slack allows. A twin has the same footprint and pins,
-# so these swaps need no placement or routing.
-set clock_cells [clock_tree_cells]
-for {set pass 0} {$pass < 10} {incr pass} {
+# Moves cells on failing setup paths to SLVT, and on paths under the hold
+# margin to RVT where their setup slack allows, until both are met or no
+# cell changes. A twin has the same footprint and pins, so these swaps need
+# no placement or routing. Returns the worst setup and hold slack.
+proc swap_passes {round setup_margin hold_margin} {
+    set clock_cells [clock_tree_cells]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        lassign [worst_slacks] setup hold
+        if {$setup >= $setup_margin && $hold >= $hold_margin} {
+            break
+        }
+        set swaps 0
+        if {$setup < $setup_margin} {
+            foreach {name inst} [cells_on_failing_paths max $setup_margin] {
+                set twin [flavour_twin [$inst getMaster] SL]
+                if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
+                    $inst swapMaster $twin
+                    incr swaps
+                }
+            }
+        }
+        if {$hold < $hold_margin} {
+            foreach {name inst} [cells_on_failing_paths min $hold_margin] {
+                set twin [flavour_twin [$inst getMaster] R]
+                if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
+                    continue
+                }
+                if {[cell_slack $inst] > 60.0} {
+                    $inst swapMaster $twin
+                    incr swaps
+                }
+            }
+        }
+        puts [format "eco: %s pass %d, setup %.1f ps, hold %.1f ps, %d cells change flavour" $round $pass $setup $hold $swaps]
+        if {$swaps == 0} {
+            break
+        }
+    }
     lassign [worst_slacks] setup hold
-    if {$setup >= $setup_margin && $hold >= $hold_margin} {
-        break
-    }
-    set swaps 0
-    if {$setup < $setup_margin} {
-        foreach {name inst} [cells_on_failing_paths max $setup_margin] {
-            set twin [flavour_twin [$inst getMaster] SL]
-            if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
-                $inst swapMaster $twin
-                incr swaps
-            }
-        }
-    }
-    if {$hold < $hold_margin} {
-        foreach {name inst} [cells_on_failing_paths min $hold_margin] {
-            set twin [flavour_twin [$inst getMaster] R]
-            if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
-                continue
-            }
-            if {[cell_slack $inst] > 60.0} {
-                $inst swapMaster $twin
-                incr swaps
-            }
-        }
-    }
-    puts [format "eco: pass %d, setup %.1f ps, hold %.1f ps, %d cells change flavour" $pass $setup $hold $swaps]
-    if {$swaps == 0} {
-        break
-    }
+    puts [format "eco: after the %s flavour swaps setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    return [list $setup $hold]
 }
-lassign [worst_slacks] setup_before hold_before
-puts [format "eco: after flavour swaps setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+lassign [swap_passes placed $setup_margin $hold_margin] setup_before hold_before
 
 # repair
 # Only what the swaps leave is repaired with new and resized cells. Cells
 # already placed and routed are locked while the legalizer makes room
 # for new and resized cells, so that only those move and only their nets
 # are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < $hold_margin} {
     set block [ord::get_db_block]
     remove_fillers
     set old_cells {}
@@ -73,7 +79,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     }
-    if {$hold_before < 0} {
+    if {$hold_before < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     }
 
@@ -91,6 +97,8 @@ if {$setup_before < 0 || $hold_before < 0} {
 
     # nets of new, resized or moved cells lose their wires
     set touched {}
+    set moved 0
+    set added 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $old_cells $name]} {
@@ -98,6 +106,9 @@ if {$setup_before < 0 || $hold_before < 0} {
             if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} {
                 continue
             }
+            incr moved
+        } else {
+            incr added
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -111,7 +122,8 @@ if {$setup_before < 0 || $hold_before < 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets to route again"
+    puts "eco: $added new cells, $moved cells resized or moved, [dict size $touched] nets to route again"
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
@@ -122,10 +134,21 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
+
+    # The router has moved wires across the block, so the parasitics are
+    # extracted again and the swaps repeated on them.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    }
+    report_hold_margin eco_routed $hold_margin
+    swap_passes routed $setup_margin $hold_margin
 }
 
 lassign [worst_slacks] setup_after hold_after
-puts [format "eco: end setup %.1f ps, hold %.1f ps, with the start parasitics on nets that were not routed again" $setup_after $hold_after]
+puts [format "eco: end setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
 report_hold_margin eco $hold_margin
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
