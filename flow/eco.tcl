@@ -11,7 +11,7 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 1
 # hold requirement of the macro inputs rests on a typical view alone.
 # Flavour swaps come first, since they need no placement or routing. What
 # they leave under the margin gets new delay cells and a detailed route,
-# whose router works over the whole block again (about 50 minutes here), and
+# whose router works over the whole block again (as long as the base route), and
 # a second round of swaps on the parasitics of the new routing.
 set setup_margin 5.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
@@ -122,9 +122,23 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: $added new cells, $moved cells resized or moved, [dict size $touched] nets to route again"
-    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+    puts "eco: $added new cells, $moved cells resized or moved, [dict size $touched] nets with new guides"
     global_route -end_incremental
+
+    # The detailed router works over the whole block however few nets
+    # changed, and on this block it then stopped in its third pass on pins of
+    # untouched nets that had no access point (DRT-1231, run eco_route_1).
+    # So every signal wire is destroyed and the block is routed again from
+    # its guides, as the base route was.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: $destroyed nets to route again from their guides"
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
