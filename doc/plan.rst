@@ -204,11 +204,18 @@ clock tree, again at global route, and finally by the ECO stage on the routed
 and extracted database. The macros' hold requirement comes from their
 typical view at every corner, so the margin matters most at their inputs,
 which are fed by short paths from the fill, drain and bank registers. The
-ECO stage moves cells on the paths under the margin to RVT where their setup
-slack exceeds 60 ps. It adds buffers only for a real hold miss, because each
-buffer costs a detailed route of the whole block. Leakage recovery takes back
-any swap that brings a path under the margin, or under the ECO stage's worst
-hold slack where that is lower.
+ECO stage first moves cells on the paths under the margin to RVT where their
+setup slack exceeds 60 ps; a twin of another flavour has the same footprint
+and pins, so this needs no placement or routing. Where a path stays under the
+margin with every cell RVT already, the stage adds delay cells, places them
+with every other cell locked, and routes the block again. The detailed
+router works over the whole block however few nets change, and an
+incremental route stopped on pins of untouched nets without an access point,
+so every signal wire is destroyed and the block is routed from its global
+route guides, as the base route is. The parasitics are then extracted again
+and the flavour swaps repeated on them. Leakage recovery takes back any swap
+that brings a path under the margin, or under the ECO stage's worst hold
+slack where that is lower.
 
 Units
 -----

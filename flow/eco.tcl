@@ -17,6 +17,14 @@ set setup_margin 5.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco $hold_margin
 
+# A route of the whole block moves hold at the fast corner by up to 5 ps
+# (run release_2: endpoints repaired to 20.0 ps read 15.3 ps after it). Where
+# the block is routed again, swaps and delay cells first aim 5 ps above the
+# margin, and swaps after the route aim at the margin itself. Aimed at 30 ps,
+# the swaps left 1,306 endpoints under it against 157 at 25 ps (run
+# guard_probe), too many for delay cells.
+set route_guard 5.0
+
 # Moves cells on failing setup paths to SLVT, and on paths under the hold
 # margin to RVT where their setup slack allows, until both are met or no
 # cell changes. A twin has the same footprint and pins, so these swaps need
@@ -61,13 +69,16 @@ proc swap_passes {round setup_margin hold_margin} {
 }
 
 lassign [swap_passes placed $setup_margin $hold_margin] setup_before hold_before
+set route [expr {$setup_before < 0 || $hold_before < $hold_margin}]
+if {$route} {
+    lassign [swap_passes guarded $setup_margin [expr {$hold_margin + $route_guard}]] setup_before hold_before
+}
 
 # repair
 # Only what the swaps leave is repaired with new and resized cells. Cells
-# already placed and routed are locked while the legalizer makes room
-# for new and resized cells, so that only those move and only their nets
-# are routed again.
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+# already placed are locked while the legalizer makes room for new and
+# resized cells, so that only those move.
+if {$route} {
     set block [ord::get_db_block]
     remove_fillers
     set old_cells {}
@@ -79,9 +90,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     }
-    if {$hold_before < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-    }
+    repair_timing -hold -hold_margin [expr {$hold_margin + $route_guard}] -setup_margin $setup_margin -verbose
 
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
