@@ -41,9 +41,15 @@ RECOVERED_RESULTS = $(FLOW_WORK)/results/asap7/wue/recovered
 
 .PHONY: eco recover
 
+# The ECO's swaps after a new route need that route's parasitics, which the
+# final report extracts; its own extraction would drop the router's patches.
 eco:
 	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		WUE_START=$(FLOW_WORK)/results/asap7/wue/base
+	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+		WUE_START=$(ECO_RESULTS)
 	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

@@ -11,8 +11,8 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 1
 # hold requirement of the macro inputs rests on a typical view alone.
 # Flavour swaps come first, since they need no placement or routing. What
 # they leave under the margin gets new delay cells and a detailed route,
-# whose router works over the whole block again (as long as the base route), and
-# a second round of swaps on the parasitics of the new routing.
+# whose router works over the whole block again (as long as the base route),
+# and a second round of swaps on the parasitics of the new routing.
 set setup_margin 5.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco $hold_margin
@@ -24,49 +24,6 @@ report_hold_margin eco $hold_margin
 # the swaps left 1,306 endpoints under it against 157 at 25 ps (run
 # guard_probe), too many for delay cells.
 set route_guard 5.0
-
-# Moves cells on failing setup paths to SLVT, and on paths under the hold
-# margin to RVT where their setup slack allows, until both are met or no
-# cell changes. A twin has the same footprint and pins, so these swaps need
-# no placement or routing. Returns the worst setup and hold slack.
-proc swap_passes {round setup_margin hold_margin} {
-    set clock_cells [clock_tree_cells]
-    for {set pass 0} {$pass < 10} {incr pass} {
-        lassign [worst_slacks] setup hold
-        if {$setup >= $setup_margin && $hold >= $hold_margin} {
-            break
-        }
-        set swaps 0
-        if {$setup < $setup_margin} {
-            foreach {name inst} [cells_on_failing_paths max $setup_margin] {
-                set twin [flavour_twin [$inst getMaster] SL]
-                if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
-                    $inst swapMaster $twin
-                    incr swaps
-                }
-            }
-        }
-        if {$hold < $hold_margin} {
-            foreach {name inst} [cells_on_failing_paths min $hold_margin] {
-                set twin [flavour_twin [$inst getMaster] R]
-                if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
-                    continue
-                }
-                if {[cell_slack $inst] > 60.0} {
-                    $inst swapMaster $twin
-                    incr swaps
-                }
-            }
-        }
-        puts [format "eco: %s pass %d, setup %.1f ps, hold %.1f ps, %d cells change flavour" $round $pass $setup $hold $swaps]
-        if {$swaps == 0} {
-            break
-        }
-    }
-    lassign [worst_slacks] setup hold
-    puts [format "eco: after the %s flavour swaps setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    return [list $setup $hold]
-}
 
 lassign [swap_passes placed $setup_margin $hold_margin] setup_before hold_before
 set route [expr {$setup_before < 0 || $hold_before < $hold_margin}]
@@ -157,22 +114,15 @@ if {$route} {
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
-
-    # The router has moved wires across the block, so the parasitics are
-    # extracted again and the swaps repeated on them.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-    }
-    report_hold_margin eco_routed $hold_margin
-    swap_passes routed $setup_margin $hold_margin
 }
 
+# The database is written before any extraction, since extract_parasitics
+# drops the router's patches (run release_2: 15,082 M2 minimum-area and
+# 4,192 M3 corner-spacing markers at sign-off). The swaps on the parasitics of
+# the new routing follow in eco_swap.tcl, after the final report has
+# extracted them in a session of its own.
 lassign [worst_slacks] setup_after hold_after
-puts [format "eco: end setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-report_hold_margin eco $hold_margin
+puts [format "eco: end setup %.1f ps, hold %.1f ps, with the start parasitics" $setup_after $hold_after]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -143,3 +143,46 @@ proc report_hold_margin {stage margin} {
             $stage $corner $worst $count $margin $macro_count $macro_text]
     }
 }
+
+# Moves cells on failing setup paths to SLVT, and on paths under the hold
+# margin to RVT where their setup slack allows, until both are met or no
+# cell changes. A twin has the same footprint and pins, so these swaps need
+# no placement or routing. Returns the worst setup and hold slack.
+proc swap_passes {round setup_margin hold_margin} {
+    set clock_cells [clock_tree_cells]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        lassign [worst_slacks] setup hold
+        if {$setup >= $setup_margin && $hold >= $hold_margin} {
+            break
+        }
+        set swaps 0
+        if {$setup < $setup_margin} {
+            foreach {name inst} [cells_on_failing_paths max $setup_margin] {
+                set twin [flavour_twin [$inst getMaster] SL]
+                if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
+                    $inst swapMaster $twin
+                    incr swaps
+                }
+            }
+        }
+        if {$hold < $hold_margin} {
+            foreach {name inst} [cells_on_failing_paths min $hold_margin] {
+                set twin [flavour_twin [$inst getMaster] R]
+                if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
+                    continue
+                }
+                if {[cell_slack $inst] > 60.0} {
+                    $inst swapMaster $twin
+                    incr swaps
+                }
+            }
+        }
+        puts [format "eco: %s pass %d, setup %.1f ps, hold %.1f ps, %d cells change flavour" $round $pass $setup $hold $swaps]
+        if {$swaps == 0} {
+            break
+        }
+    }
+    lassign [worst_slacks] setup hold
+    puts [format "eco: after the %s flavour swaps setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    return [list $setup $hold]
+}
