@@ -207,15 +207,18 @@ which are fed by short paths from the fill, drain and bank registers. The
 ECO stage first moves cells on the paths under the margin to RVT where their
 setup slack exceeds 60 ps; a twin of another flavour has the same footprint
 and pins, so this needs no placement or routing. Where a path stays under the
-margin with every cell RVT already, the stage adds delay cells, places them
-with every other cell locked, and routes the block again. The detailed
-router works over the whole block however few nets change, and an
-incremental route stopped on pins of untouched nets without an access point,
-so every signal wire is destroyed and the block is routed from its global
-route guides, as the base route is. The parasitics are then extracted again
-and the flavour swaps repeated on them. Leakage recovery takes back any swap
-that brings a path under the margin, or under the ECO stage's worst hold
-slack where that is lower.
+margin with every cell RVT already, the block is routed again: swaps and then
+new delay cells aim 5 ps above the margin, because a new route moves hold at
+the fast corner by up to 5 ps. The delay cells are placed with every other
+cell locked. The detailed router works over the whole block however few nets
+change, and an incremental route stopped on pins of untouched nets without
+an access point, so every signal wire is destroyed and the block is routed
+from its global route guides, as the base route is. The database is written
+before any extraction, which would drop the router's patches; the final
+report then extracts the new routing, and a second session repeats the swaps
+on that SPEF to the margin itself. Leakage recovery takes back any swap that
+brings a path under the margin, or under the ECO stage's worst hold slack
+where that is lower.
 
 Units
 -----
