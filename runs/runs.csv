@@ -18,3 +18,9 @@ signoff_4,3383e6a,sign-off of the closed block (one make signoff),0.0252,0.0,0.0
 signoff_4 recovered,3383e6a,sign-off of the recovered block (one make signoff),0.0102,0.0,0.0095,0,0,9014
 release_1,298abe6,sign-off of the closed block (one make signoff; release 1.0),0.0173,0.0,0.0157,0,0,9014
 release_1 recovered,298abe6,sign-off of the recovered block (one make signoff; release 1.0),0.0102,0.0,0.0157,0,0,9014
+eco_route_1,a220f3c,ECO on the base stages of release_1 (incremental route stopped with DRT-1231 in its third pass),,,,,,
+release_2,380b53b,sign-off of the closed block (ECO onwards on the base stages of release_1; routing drc and lvs failed: patches dropped),0.0141,0.0,0.0153,0,,9016
+release_2 recovered,380b53b,sign-off of the recovered block (as release_2),0.0103,0.0,0.0152,0,,9016
+guard_probe,uncommitted: swap procedure of 380b53b,flavour swaps aimed at 25 and 30 ps on the routed base of release_1 (no route),,,,,,
+release_3,ce42c36,sign-off of the closed block (ECO onwards on the base stages of release_1; release 1.1),0.0177,0.0,0.0159,0,0,9029
+release_3 recovered,ce42c36,sign-off of the recovered block (ECO onwards on the base stages of release_1; release 1.1),0.0100,0.0,0.0159,0,0,9029
