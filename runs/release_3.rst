@@ -188,7 +188,10 @@ Every check passed on both blocks (29 and 30, lock and record among them),
 and frozen on the recovered block (24 items). The record check compared the
 figures with the release_1 record, all 17 within its bounds. DRC ran the deck
 on 58 of the 288 windows that the command draws and notes 30,515 markers in
-17 rules that stock blocks also break. Routing found no violation.
+17 rules that stock blocks also break. Routing found no violation. Two
+``--record`` runs on the same databases wrote runs/signoff.csv (both
+SIGNOFF PASS), and two more ``--release`` runs against that record ended in
+SIGNOFF PASS as well (29 and 30 checks passed, lock and record among them).
 
 The own checks passed on the recovered database: scan flush of 9 chains
 (6,952 flops, 914 cycles), the four-state reset simulation on RTL, the
