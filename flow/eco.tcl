@@ -25,6 +25,14 @@ report_hold_margin eco $hold_margin
 # guard_probe), too many for delay cells.
 set route_guard 5.0
 
+# The delay cell that goes in front of an endpoint that the repair leaves
+# under the margin, and the setup slack in ps that the endpoint must have
+# besides the setup margin to take it. In front of the scan input that
+# release_3 left at 15.9 ps, the cell added 44 ps of hold and took 47 ps of
+# setup at the fast corner, before any routing; the slow corner takes more.
+set ::wue_delay_cell HB4xp67_ASAP7_75t_R
+set ::wue_delay_cell_setup 150.0
+
 lassign [swap_passes placed $setup_margin $hold_margin] setup_before hold_before
 set route [expr {$setup_before < 0 || $hold_before < $hold_margin}]
 if {$route} {
@@ -43,11 +51,45 @@ if {$route} {
         dict set old_cells [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
 
+    # The repair reads every net's parasitics from the global route, not
+    # from the extracted routing. An endpoint that the global route reads as
+    # met stays as it was: one scan input read 15.7 ps on the extracted
+    # routing before the repair, got no cell, and read 15.9 ps again after
+    # the route (run release_3). Each endpoint under the guarded margin is
+    # therefore judged by its extracted slack plus what the repair gained on
+    # it, and where that stays under the guarded margin a delay cell goes in
+    # front of the pin itself.
+    set guarded_margin [expr {$hold_margin + $route_guard}]
+    set extracted [hold_endpoints $guarded_margin]
     global_route -start_incremental
+    set estimated {}
+    foreach name [dict keys $extracted] {
+        dict set estimated $name [pin_hold_slack $name]
+    }
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     }
-    repair_timing -hold -hold_margin [expr {$hold_margin + $route_guard}] -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $guarded_margin -setup_margin $setup_margin -verbose
+
+    set inserted 0
+    foreach {name slack} $extracted {
+        set gain [expr {[pin_hold_slack $name] - [dict get $estimated $name]}]
+        set expected [expr {$slack + $gain}]
+        if {$expected >= $guarded_margin} {
+            continue
+        }
+        set setup [pin_setup_slack $name]
+        if {$setup < $setup_margin + $::wue_delay_cell_setup} {
+            puts [format "eco: %s expected at %.1f ps of hold, no delay cell (setup %.1f ps)" $name $expected $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $::wue_delay_cell -load_pins [get_pins $name] \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        puts [format "eco: %s expected at %.1f ps of hold, delay cell eco_hold_%d, now %.1f ps on the global route" \
+            $name $expected $inserted [pin_hold_slack $name]]
+        incr inserted
+    }
+    puts "eco: $inserted delay cells at endpoints that the repair left under [format %.0f $guarded_margin] ps on the extracted routing"
 
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

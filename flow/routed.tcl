@@ -186,3 +186,35 @@ proc swap_passes {round setup_margin hold_margin} {
     puts [format "eco: after the %s flavour swaps setup %.1f ps, hold %.1f ps" $round $setup $hold]
     return [list $setup $hold]
 }
+
+# Returns a dictionary from each endpoint pin whose hold slack is under the
+# margin, at either corner, to that worst slack in ps.
+proc hold_endpoints {margin} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set name [get_full_name [$path_end pin]]
+        if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+            dict set found $name $slack
+        }
+    }
+    return $found
+}
+
+# Returns the worst hold slack in ps at one pin, over both corners.
+proc pin_hold_slack {name} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+    return $worst
+}
+
+# Returns the worst setup slack in ps at one pin, over both corners.
+proc pin_setup_slack {name} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+    return $worst
+}
