@@ -52,16 +52,19 @@ if {$route} {
     }
 
     # The repair reads every net's parasitics from the global route, not
-    # from the extracted routing. An endpoint that the global route reads as
-    # met stays as it was: one scan input read 15.7 ps on the extracted
-    # routing before the repair, got no cell, and read 15.9 ps again after
-    # the route (run release_3). Each endpoint under the guarded margin is
+    # from the extracted routing, and the global route reads more
+    # capacitance: on the scan input that run release_3 left at 15.9 ps, 11.7
+    # fF against 7.3 on the flop's output, which puts 8.5 ps more on its
+    # clock to output, and 9.7 ps more hold in all (probe on release_1's
+    # routed block). An endpoint that the global route reads as met gets no
+    # cell and ends as it was. Each endpoint under the guarded margin is
     # therefore judged by its extracted slack plus what the repair gained on
-    # it, and where that stays under the guarded margin a delay cell goes in
-    # front of the pin itself.
+    # it, both gains read on the global route, and where that stays under the
+    # guarded margin a delay cell goes in front of the pin itself.
     set guarded_margin [expr {$hold_margin + $route_guard}]
     set extracted [hold_endpoints $guarded_margin]
     global_route -start_incremental
+    estimate_parasitics -global_routing
     set estimated {}
     foreach name [dict keys $extracted] {
         dict set estimated $name [pin_hold_slack $name]
