@@ -209,7 +209,12 @@ setup slack exceeds 60 ps; a twin of another flavour has the same footprint
 and pins, so this needs no placement or routing. Where a path stays under the
 margin with every cell RVT already, the block is routed again: swaps and then
 new delay cells aim 5 ps above the margin, because a new route moves hold at
-the fast corner by up to 5 ps. The delay cells are placed with every other
+the fast corner by up to 5 ps. The repair reads parasitics from the global
+route, which puts more capacitance on a short net than extraction does and
+so reads hold up to about 10 ps better on some endpoints; each endpoint is
+therefore judged by its extracted slack plus what the repair gained on it,
+and one that stays under the guarded margin gets a delay cell in front of its
+pin, where its setup slack allows. The delay cells are placed with every other
 cell locked. The detailed router works over the whole block however few nets
 change, and an incremental route stopped on pins of untouched nets without
 an access point, so every signal wire is destroyed and the block is routed

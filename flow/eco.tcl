@@ -51,24 +51,19 @@ if {$route} {
         dict set old_cells [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
 
-    # The repair reads every net's parasitics from the global route, not
-    # from the extracted routing, and the global route reads more
-    # capacitance: on the scan input that run release_3 left at 15.9 ps, 11.7
-    # fF against 7.3 on the flop's output, which puts 8.5 ps more on its
-    # clock to output, and 9.7 ps more hold in all (probe on release_1's
-    # routed block). An endpoint that the global route reads as met gets no
-    # cell and ends as it was. Each endpoint under the guarded margin is
-    # therefore judged by its extracted slack plus what the repair gained on
-    # it, both gains read on the global route, and where that stays under the
-    # guarded margin a delay cell goes in front of the pin itself.
+    # The repair reads the extracted parasitics of the nets it has not
+    # changed only until the incremental global route re-estimates them: the
+    # global route puts more capacitance on a short net (11.7 fF against 7.3
+    # on one flop's output, probe on release_1's routed block) and so reads
+    # hold up to about 10 ps better. In run release_3 one scan input read
+    # 15.7 ps on the extracted routing, the repair read it as met, added no
+    # cell on its path, and the new route gave back 15.9 ps. An endpoint under
+    # the guarded margin on the extracted routing whose worst hold path the
+    # repair left as it was therefore gets a delay cell in front of its pin,
+    # where its setup slack allows.
     set guarded_margin [expr {$hold_margin + $route_guard}]
     set extracted [hold_endpoints $guarded_margin]
     global_route -start_incremental
-    estimate_parasitics -global_routing
-    set estimated {}
-    foreach name [dict keys $extracted] {
-        dict set estimated $name [pin_hold_slack $name]
-    }
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     }
@@ -76,23 +71,22 @@ if {$route} {
 
     set inserted 0
     foreach {name slack} $extracted {
-        set gain [expr {[pin_hold_slack $name] - [dict get $estimated $name]}]
-        set expected [expr {$slack + $gain}]
-        if {$expected >= $guarded_margin} {
+        if {[hold_path_changed $name $old_cells]} {
             continue
         }
         set setup [pin_setup_slack $name]
         if {$setup < $setup_margin + $::wue_delay_cell_setup} {
-            puts [format "eco: %s expected at %.1f ps of hold, no delay cell (setup %.1f ps)" $name $expected $setup]
+            puts [format "eco: %s at %.1f ps of hold, path unchanged by the repair, no delay cell (setup %.1f ps)" $name $slack $setup]
             continue
         }
+        set before [pin_hold_slack $name]
         insert_buffer -buffer_cell $::wue_delay_cell -load_pins [get_pins $name] \
             -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-        puts [format "eco: %s expected at %.1f ps of hold, delay cell eco_hold_%d, now %.1f ps on the global route" \
-            $name $expected $inserted [pin_hold_slack $name]]
+        puts [format "eco: %s at %.1f ps of hold, path unchanged by the repair, delay cell eco_hold_%d, %.1f ps before and %.1f ps after it on the repair's parasitics" \
+            $name $slack $inserted $before [pin_hold_slack $name]]
         incr inserted
     }
-    puts "eco: $inserted delay cells at endpoints that the repair left under [format %.0f $guarded_margin] ps on the extracted routing"
+    puts "eco: $inserted delay cells at endpoints under [format %.0f $guarded_margin] ps whose path the repair left as it was"
 
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

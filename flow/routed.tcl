@@ -218,3 +218,25 @@ proc pin_setup_slack {name} {
     }
     return $worst
 }
+
+# Returns 1 if the worst hold path to a pin holds a cell that is new, or of
+# another master, against a dictionary from instance name to master and
+# location taken before a repair.
+proc hold_path_changed {name old_cells} {
+    foreach path_end [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port] || [$pin instance] eq "NULL"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set inst_name [$inst getName]
+            if {![dict exists $old_cells $inst_name] || [lindex [dict get $old_cells $inst_name] 0] ne [$inst getMaster]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
