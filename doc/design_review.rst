@@ -108,4 +108,4 @@ miss in the last column.
      - With each weight macro abutting the moment macro below it, the M4 access to the weight macro's rd_out[0] pin, 48 nm above the shared edge, breaks the M4 spacing to the moment macro's obstruction. The first full route ended with exactly these 2 violations after 64 router passes.
      - medium
      - Each weight macro stands 0.576 um above its moment macro, a whole number of M4 and M6 tracks, and the floorplan check holds that gap. A first gap of 0.54 um put the macro pins off the M4 tracks, and detailed routing stopped (DRT-0255) with no path to them.
-     - floorplan check in CI; sign-off check routing on the databases of runs signoff_3, signoff_4, release_1 and release_3 (0 violations each)
+     - floorplan check in CI; sign-off check routing on the databases of runs signoff_3, signoff_4, release_1, release_3 and release_4 (0 violations each)

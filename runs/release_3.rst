@@ -93,9 +93,9 @@ with no cell between them. The gated bank clock reaches the capture flop
 25 ps after the lane's gated clock reaches the launch flop. The repair before
 the route left every endpoint at 25.0 ps or more; after the route this one
 read 15.9 ps (15.7 in release_1), and the swaps after the route changed no
-cell. Why the repair left no delay cell on this net was not found. Next to
-try is a delay cell on that pin by insert_buffer -load_pins, or chains
-stitched in clock-arrival order.
+cell. Why the repair left no delay cell on this net was not found in this
+run; runs/release_4.rst gives the cause (the repair's global-route
+parasitics) and the delay cell that release 1.2 puts on that pin.
 
 Runs on the way
 ---------------

@@ -24,3 +24,9 @@ release_2 recovered,380b53b,sign-off of the recovered block (as release_2),0.010
 guard_probe,uncommitted: swap procedure of 380b53b,flavour swaps aimed at 25 and 30 ps on the routed base of release_1 (no route),,,,,,
 release_3,ce42c36,sign-off of the closed block (ECO onwards on the base stages of release_1; release 1.1),0.0177,0.0,0.0159,0,0,9029
 release_3 recovered,ce42c36,sign-off of the recovered block (ECO onwards on the base stages of release_1; release 1.1),0.0100,0.0,0.0159,0,0,9029
+eco_probe_1,a382af5,ECO up to detailed route on the routed base of release_1 (extracted slack plus the repair's gain; no delay cell added),,,,,,
+gr_probe,uncommitted: one endpoint's hold read on SPEF and on global-route parasitics (release_1's routed base),,,,,,,
+eco_probe_2,8b5140f,ECO up to detailed route on the routed base of release_1 (repair on global-route parasitics: 171 buffers and 116 delay cells; setup -19.5 ps before the route),,,,,,
+eco_probe_3,98fe161,ECO up to detailed route on the routed base of release_1 (25 delay cells where the repair left the path as it was; setup +17.2 ps and hold 25.0 ps before the route),,,,,,
+release_4,98fe161,sign-off of the closed block (one make signoff from a clean checkout; release 1.2),0.0119,0.0,0.0218,0,0,9031
+release_4 recovered,98fe161,sign-off of the recovered block (one make signoff from a clean checkout; release 1.2),0.0100,0.0,0.0215,0,0,9031
