@@ -205,7 +205,9 @@ no violation.
 
 Two ``--record`` runs from the main checkout on the databases of the clean
 build wrote runs/signoff.csv; both ended in SIGNOFF PASS (28 and 29 checks
-passed, lock among them). The own checks passed on the recovered database: scan flush
+passed, lock among them), and two more ``--release`` runs against that record
+ended in SIGNOFF PASS as well (29 and 30 checks passed, lock and record among
+them). The own checks passed on the recovered database: scan flush
 of 9 chains (6,952 flops), the four-state reset simulation on RTL, the
 synthesized and the final netlist, and the Vt mix (SLVT 6.5%, RVT 89.4%).
 

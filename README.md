@@ -56,8 +56,9 @@ release_4. Later commits change only documents and the run record.
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
 that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
 release 1.2: each ended in SIGNOFF PASS with `--release` in the clean
-`make signoff` of run release_4, and again with `--record` on the same
-databases from the main checkout, with signoff/pending empty. Releases 1.0
+`make signoff` of run release_4, and again with `--record` and then with
+`--release` against that record on the same databases from the main
+checkout, with signoff/pending empty. Releases 1.0
 and 1.1 passed the same way in runs release_1 and release_3. RTL freeze is declared at commit c96497b, and the RTL has not
 changed since.
 
