@@ -28,6 +28,19 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# flow hold margin of the macro inputs
+# Repair works to one margin over all endpoints, and the stages set it to
+# what each class of endpoint needs. The SRAM inputs rest on a typical view
+# alone and keep 20 ps of hold, so in the flow their clock pins carry the
+# difference as added uncertainty.
+if {$wue_mode eq "flow"} {
+    set repair_margin 0
+    if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+        set repair_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    set_clock_uncertainty -hold [expr {8 + 20 - $repair_margin}] [get_pins */u_macro/clk]
+}
+
 # test controls
 # Scan shift holds both controls at 1: the clock gates open and the reset
 # synchronizers are bypassed. Functional operation holds them at 0.

@@ -67,8 +67,11 @@ export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 
 # timing repair, in ps
-export HOLD_SLACK_MARGIN = 20
-export WUE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The tree and global route repair hold to 10 ps, and the routed stages to
+# 5 ps on extracted parasitics. Macro inputs get 20 ps at every stage (see
+# the constraints).
+export HOLD_SLACK_MARGIN = 10
+export WUE_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -204,7 +204,170 @@ report_clock_latency -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# scan chains in tree order
+# A scan hop between two registers on one leaf net has about 15 ps of hold
+# at the fast corner before repair (clock-to-QN 28.6 ps, hold time 5.3 ps,
+# uncertainty 8 ps, run hold_survey), so it needs no delay at a margin
+# under that. Across leaves, the uncommon part of the tree adds skew and
+# derating. The chains are therefore stitched again, one leaf net after
+# another in the order of the tree, so that most hops stay within a leaf
+# and consecutive leaves share as much of the tree as possible. Siblings are
+# visited from the latest clock arrival to the earliest, because a hop whose
+# capture register is clocked earlier than its launch register gains hold.
+source $::env(FLOW_DIR)/scan_chains.tcl
+
+proc clock_arrival {inst} {
+    set pin [sta::find_pin [[$inst findITerm CLK] getName /]]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return 0.0
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival eq ""} {
+        return 0.0
+    }
+    return $arrival
+}
+
+# Returns the registers below a clock net in chain order, and their mean
+# clock arrival at the fast corner.
+proc tree_order {net} {
+    set registers {}
+    set subtrees {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend registers $inst
+        } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend subtrees [tree_order [$output getNet]]
+                }
+            }
+        }
+    }
+
+    set order {}
+    set total 0.0
+    set count 0
+    foreach subtree [lsort -real -decreasing -index 1 $subtrees] {
+        lassign $subtree flops arrival
+        lappend order {*}$flops
+        set total [expr {$total + $arrival * [llength $flops]}]
+        incr count [llength $flops]
+    }
+
+    # registers on one net, from the one nearest the previous register on
+    # to its nearest neighbour each time
+    set remaining $registers
+    while {[llength $remaining] > 0} {
+        lassign $::scan_cursor x y
+        set best 0
+        set best_distance 1e18
+        for {set index 0} {$index < [llength $remaining]} {incr index} {
+            lassign [centre [lindex $remaining $index]] rx ry
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set inst [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+        lappend order $inst
+        set ::scan_cursor [centre $inst]
+        set total [expr {$total + [clock_arrival $inst]}]
+        incr count
+    }
+    if {$count == 0} {
+        return [list {} 0.0]
+    }
+    return [list $order [expr {$total / $count}]]
+}
+
+# the chains as they stand, traced from the scan_in ports
+proc traced_chains {} {
+    set chains {}
+    for {set index 0} {$index < 9} {incr index} {
+        set chain {}
+        set seen {}
+        set net [chain_head_net $index]
+        while {$net ne "NULL"} {
+            set next NULL
+            set pending [list $net]
+            while {[llength $pending] > 0 && $next eq "NULL"} {
+                set current [lindex $pending 0]
+                set pending [lrange $pending 1 end]
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
+                        set next $inst
+                        break
+                    }
+                    if {[is_buffer $inst]} {
+                        lappend pending [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            if {$next eq "NULL"} {
+                break
+            }
+            lappend chain $next
+            dict set seen [$next getName] 1
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+set crossings_before {}
+foreach chain [traced_chains] {
+    lappend crossings_before "[llength $chain]/[chain_crossings $chain]"
+}
+puts "scan chains by placement, flops/crossings: $crossings_before"
+
+lassign [scan_flops] flops root
+set first_stage [first_stage_flops $flops $root]
+set ::scan_cursor {0 0}
+set core_order [lindex [tree_order [[$block findBTerm clk_core] getNet]] 0]
+set cfg_order [lindex [tree_order [[$block findBTerm clk_cfg] getNet]] 0]
+if {[llength $core_order] + [llength $cfg_order] != [llength $flops]} {
+    utl::error FLW 944 "the clock trees reach [expr {[llength $core_order] + [llength $cfg_order]}] of [llength $flops] scan flops"
+}
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set first [expr {$chain * [llength $core_order] / 8}]
+    set last [expr {($chain + 1) * [llength $core_order] / 8 - 1}]
+    lappend chains [end_off_first_stage [lrange $core_order $first $last] $first_stage]
+}
+lappend chains [end_off_first_stage $cfg_order $first_stage]
+stitch_chains $chains scan_chains_tree.rpt
+
+set crossings_after {}
+foreach chain [traced_chains] {
+    lappend crossings_after "[llength $chain]/[chain_crossings $chain]"
+}
+puts "scan chains in tree order, flops/crossings: $crossings_after"
+estimate_parasitics -placement
+report_worst_slack -min
+
+# hold repair with delay cells
+# The platform's *xp* exclusion also bars the HB delay cells, so a path that
+# needs 50 ps (an SRAM input, a port register) took four or five BUFx2. One
+# HB4xp67 gives about 44 ps at the fast corner, so they are allowed for hold
+# repair alone.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -7,13 +7,15 @@ puts [format "eco: start setup %.1f ps, hold %.1f ps" $setup_before $hold_before
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
-# Hold is repaired to the flow's own margin at both corners, because the
-# hold requirement of the macro inputs rests on a typical view alone.
-# Flavour swaps come first, since they need no placement or routing. What
-# they leave under the margin gets new delay cells and a detailed route,
-# whose router works over the whole block again (as long as the base route),
-# and a second round of swaps on the parasitics of the new routing.
-set setup_margin 5.0
+# Hold is repaired at both corners to the routed stages' margin, and at the
+# macro inputs to 20 ps (load_routed_block), because their hold requirement
+# rests on a typical view alone. Setup keeps 12 ps at the slow corner, above
+# the 10 ps that leakage recovery keeps. Flavour swaps come first, since
+# they need no placement or routing. What they leave under the margin gets
+# new delay cells and a detailed route, whose router works over the whole
+# block again (as long as the base route), and a second round of swaps on
+# the parasitics of the new routing.
+set setup_margin 12.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco $hold_margin
 

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 load_routed_block $::env(WUE_START)
 
-set setup_margin 5.0
+set setup_margin 12.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco_routed $hold_margin
 lassign [swap_passes routed $setup_margin $hold_margin] setup_after hold_after
