@@ -95,7 +95,11 @@ Scan uses 8 chains on clk_core and 1 on clk_cfg, scan_in[8:0] to
 scan_out[8:0], with scan_en and test_mode held at 1 during shift and both
 clocks at 10 ns in phase. Chains are built from SDFH flops, whose QN output
 inverts, so the parity of each chain is part of the scan description that the
-flow writes (reports/.../scan_chains.rpt).
+flow writes. The chains are stitched again in clock-tree order after the
+tree is built, so the order that holds for the delivered netlist is the one
+in reports/.../scan_chains_tree.rpt, not the placement order in
+scan_chains.rpt. Lengths are the same in both: 849 or 850 flops on each core
+chain and 158 on chain 8.
 
 Power
 -----

@@ -199,31 +199,108 @@ met them.
 Hold margin
 ~~~~~~~~~~~
 
-Hold is repaired with a margin of 20 ps at both corners, once after the
-clock tree, again at global route, and finally by the ECO stage on the routed
-and extracted database. The macros' hold requirement comes from their
-typical view at every corner, so the margin matters most at their inputs,
-which are fed by short paths from the fill, drain and bank registers. The
-ECO stage first moves cells on the paths under the margin to RVT where their
-setup slack exceeds 60 ps; a twin of another flavour has the same footprint
-and pins, so this needs no placement or routing. Where a path stays under the
-margin with every cell RVT already, the block is routed again: swaps and then
-new delay cells aim 5 ps above the margin, because a new route moves hold at
-the fast corner by up to 5 ps. The repair reads parasitics from the global
-route, which puts more capacitance on a short net than extraction does and
-so reads hold up to about 10 ps better on some endpoints; each endpoint is
-therefore judged by its extracted slack plus what the repair gained on it,
-and one that stays under the guarded margin gets a delay cell in front of its
-pin, where its setup slack allows. The delay cells are placed with every other
-cell locked. The detailed router works over the whole block however few nets
-change, and an incremental route stopped on pins of untouched nets without
-an access point, so every signal wire is destroyed and the block is routed
-from its global route guides, as the base route is. The database is written
-before any extraction, which would drop the router's patches; the final
-report then extracts the new routing, and a second session repeats the swaps
-on that SPEF to the margin itself. Leakage recovery takes back any swap that
-brings a path under the margin, or under the ECO stage's worst hold slack
-where that is lower.
+Hold is repaired at both corners once after the clock tree, again at global
+route, and finally by the ECO stage on the routed and extracted database.
+The margin follows the class of the endpoint. It is taken from how far hold
+moved between the tree's estimate and the extracted routing of release 1.2,
+endpoint by endpoint (run hold_survey):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint class
+     - endpoints
+     - movement, worst and 1st percentile (ps)
+     - margin after the tree and at global route (ps)
+     - margin on the routed block (ps)
+   * - scan input, launch register on the same leaf net
+     - 2,720
+     - -8.4, -3.8
+     - 10
+     - 5
+   * - scan input, launch register on another leaf of the same gate
+     - 3,024
+     - -13.9, -6.7
+     - 10
+     - 5
+   * - scan input, launch register behind another gate
+     - 1,199
+     - -20.8, -18.1
+     - 10
+     - 5
+   * - functional register input
+     - 6,346
+     - -23.1, -10.5
+     - 10
+     - 5
+   * - register input from an input port
+     - 548
+     - -11.3, -8.8
+     - 10
+     - 5
+   * - SRAM input
+     - 572
+     - -27.4, -19.5
+     - 20 above the class margin
+     - 20
+
+A scan hop between two registers on one leaf net has about 15 ps of hold at
+the fast corner without any delay (clock-to-output 28.6 ps against 5.3 ps of
+hold time and 8 ps of uncertainty, with the common part of the tree taken
+out). A margin of 10 ps covers the worst movement of that class, so those
+hops need no buffer, and the chains are stitched in the order of the tree so
+that nine of ten hops are of that class (see Scan chains). The same margin
+covers 99% of the functional register inputs. What moves further is found by
+the ECO stage on extracted parasitics, where the margin of 5 ps covers the
+movement of its own new route (up to 4.7 ps in run release_2). The SRAM
+inputs keep 20 ps at every stage, because their hold requirement comes from
+a typical view at every corner. In the flow their clock pins carry the
+difference as added hold uncertainty, so that one repair serves both
+classes.
+
+The ECO stage first moves cells on the paths under the margin to RVT where
+their setup slack exceeds 60 ps; a twin of another flavour has the same
+footprint and pins, so this needs no placement or routing. Where a path
+stays under the margin with every cell RVT already, the block is routed
+again: swaps and then new delay cells aim 5 ps above the margin, because a
+new route moves hold at the fast corner by up to 5 ps. The repair reads
+parasitics from the global route, which puts more capacitance on a short net
+than extraction does and so reads hold up to about 10 ps better on some
+endpoints; each endpoint is therefore judged by its extracted slack plus
+what the repair gained on it, and one that stays under the guarded margin
+gets a delay cell in front of its pin, where its setup slack allows. The
+delay cells are placed with every other cell locked. The detailed router
+works over the whole block however few nets change, and an incremental
+route stopped on pins of untouched nets without an access point, so every
+signal wire is destroyed and the block is routed from its global route
+guides, as the base route is. The database is written before any
+extraction, which would drop the router's patches; the final report then
+extracts the new routing, and a second session repeats the swaps on that
+SPEF to the margin itself. The ECO keeps 12 ps of setup at the slow corner.
+Leakage recovery keeps 10 ps, and takes back any swap that brings a path
+under the hold margin, or under the ECO stage's worst hold slack where that
+is lower.
+
+Hold repair after the tree may use the HB delay cells (RVT), which the
+platform otherwise excludes with the other weak cells. One HB4xp67 gives
+about 44 ps at the fast corner, where an SRAM input or a port register needs
+up to 60 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+Placement stitches eight chains of equal length on clk_core and one on
+clk_cfg in placement order, because the chains must exist for the placed
+database. Once the tree is built they are stitched again in the order of the
+tree: the registers of one leaf net follow each other, nearest neighbour
+first, and the leaves follow a walk of the tree that visits siblings from the
+latest mean clock arrival at the fast corner to the earliest. A hop between
+two leaves then sees little uncommon clock path, and where the two leaves
+are siblings its capture leaf has the earlier mean arrival, which adds to
+its hold. The
+core registers are cut into eight chains of equal length in that order, so
+scan_in and scan_out of a chain can lie anywhere in the block. No chain ends
+on a synchronizer's first stage.
 
 Units
 -----

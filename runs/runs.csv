@@ -30,3 +30,6 @@ eco_probe_2,8b5140f,ECO up to detailed route on the routed base of release_1 (re
 eco_probe_3,98fe161,ECO up to detailed route on the routed base of release_1 (25 delay cells where the repair left the path as it was; setup +17.2 ps and hold 25.0 ps before the route),,,,,,
 release_4,98fe161,sign-off of the closed block (one make signoff from a clean checkout; release 1.2),0.0119,0.0,0.0218,0,0,9031
 release_4 recovered,98fe161,sign-off of the recovered block (one make signoff from a clean checkout; release 1.2),0.0100,0.0,0.0215,0,0,9031
+hold_survey,98fe161 (release_4's tree and routed base databases; uncommitted survey script),clock tree and routed base read only,,,,,,
+cts_4a,uncommitted: 6ee7e76 without the delay cells (tree-order chains; hold margins 10 ps and 20 ps at SRAM inputs),global route on release_4's placement,0.0012,0.0,0.0043,0,,8581
+cts_4b,6ee7e76,global route on release_4's placement,0.0010,0.0,0.0100,0,,8479
