@@ -6,7 +6,9 @@ working concrete cases through it. A second set of cases was worked through the
 plan afterwards (rows SR), and the testbench found one more fault in the RTL
 (row BR), and the first full route one more in the floorplan (row RR). The
 clock tree and power grid sections of the plan were reviewed
-again when the first routed trial changed them (rows CR). Each row gives the failing case, its severity, the change made
+again when the first routed trial changed them (rows CR), and the hold margin
+and scan chain sections when the chains were stitched in clock-tree order
+(rows HR). Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering test that fails is listed as a
 miss in the last column.
 
@@ -109,3 +111,38 @@ miss in the last column.
      - medium
      - Each weight macro stands 0.576 um above its moment macro, a whole number of M4 and M6 tracks, and the floorplan check holds that gap. A first gap of 0.54 um put the macro pins off the M4 tracks, and detailed routing stopped (DRT-0255) with no path to them.
      - floorplan check in CI; sign-off check routing on the databases of runs signoff_3, signoff_4, release_1, release_3 and release_4 (0 violations each)
+   * - HR-1
+     - Every endpoint except the SRAM inputs gets the same margin, 10 ps after the tree and 5 ps routed. A functional input at the worst movement of release 1.2 (-23.1 ps) ends at -13.1 ps after routing, and a scan hop behind another gate at its class's 1st percentile (-18.1 ps) at -8.1 ps.
+     - medium
+     - The plan now says there are two margins, not one a class. What moves further is left to the ECO stage on extracted parasitics, which routes the block again in any case. In tree order only 7 hops are behind another gate. A margin for functional inputs alone would need a per-pin margin that repair does not offer.
+     - ECO cells and hold at sign-off, run release_5
+   * - HR-2
+     - The table gave the SRAM inputs a margin of 20 ps above the class margin while the text and the constraints give 20 ps. At 20 ps the worst movement (-27.4 ps) ends at -7.4 ps, and the sign-off modes add no uncertainty at the macros, so 15 ps at an SRAM input would pass sign-off unreported.
+     - medium
+     - The table now says 20 ps. The ECO stage repairs the SRAM inputs to 20 ps on extracted parasitics, 5 ps above it before its route, and the SRAM input hold is read from sign-off's timing tables at every corner and mode.
+     - sign-off timing tables at SS, TT and FF in func and shift, run release_5
+   * - HR-3
+     - The same-leaf hop's 15 ps seems to leave out the 5% early derate on clock-to-output, which would give 13.9 ps.
+     - low
+     - No change in the margin. The 28.6 ps is the timer's derated figure, and the plan now says so.
+     - hold_survey (tool's path report)
+   * - HR-4
+     - The endpoint counts by class come from release 1.2's placement-order chains (2,720 hops on one leaf), which does not support nine of ten hops on one leaf, and 10.5 ps at the functional 1st percentile is beyond 10 ps.
+     - low
+     - The table header names release 1.2, the text gives the tree-order count (6,318 of 6,943 hops) and says about 99%.
+     - cts_4b and release_5 (chain crossings in the tree stage's log)
+   * - HR-5
+     - Siblings ordered latest first make each step from one subtree to the next go from its earliest leaf to the next one's latest, the worst case for hold.
+     - low
+     - No change. The plan names those steps as the ones that need repair. In cts_4b the scan hops took 40 hold buffers in all.
+     - cts_4b
+   * - HR-6
+     - A chain cut in the gradient channel puts its last and first registers about 200 um from their west-edge ports. An SDFHx1 QN output driving about 40 fF of new wire after the tree may break the slew limit at SS.
+     - medium
+     - The slew repair at global route runs after the chains are stitched again, and the plan now says that it buffers those nets.
+     - sign-off check electrical (slew at SS) in func and shift, run release_5
+   * - HR-7
+     - CI checks the placement-order chains, which the tree stage replaces, so a chain that the tree stage breaks or ends on a synchronizer's first stage is found only by make signoff.
+     - low
+     - No change in the stage. The end rule swaps two registers, so lengths stay as they are. The scan flush check traces and shifts every chain of the final database, and sign-off's crossings check fails a chain that ends on a synchronizer's first stage.
+     - own check scan-flush and sign-off check crossings, run release_5

@@ -201,15 +201,16 @@ Hold margin
 
 Hold is repaired at both corners once after the clock tree, again at global
 route, and finally by the ECO stage on the routed and extracted database.
-The margin follows the class of the endpoint. It is taken from how far hold
-moved between the tree's estimate and the extracted routing of release 1.2,
-endpoint by endpoint (run hold_survey):
+There are two margins, one for the SRAM inputs and one for every other
+endpoint. They are set from how far hold moved between the tree's estimate
+and the extracted routing of release 1.2, endpoint by endpoint, with the
+chains of that release still in placement order (run hold_survey):
 
 .. list-table::
    :header-rows: 1
 
    * - endpoint class
-     - endpoints
+     - endpoints in release 1.2
      - movement, worst and 1st percentile (ps)
      - margin after the tree and at global route (ps)
      - margin on the routed block (ps)
@@ -241,22 +242,25 @@ endpoint by endpoint (run hold_survey):
    * - SRAM input
      - 572
      - -27.4, -19.5
-     - 20 above the class margin
+     - 20
      - 20
 
 A scan hop between two registers on one leaf net has about 15 ps of hold at
 the fast corner without any delay (clock-to-output 28.6 ps against 5.3 ps of
-hold time and 8 ps of uncertainty, with the common part of the tree taken
-out). A margin of 10 ps covers the worst movement of that class, so those
-hops need no buffer, and the chains are stitched in the order of the tree so
-that nine of ten hops are of that class (see Scan chains). The same margin
-covers 99% of the functional register inputs. What moves further is found by
-the ECO stage on extracted parasitics, where the margin of 5 ps covers the
-movement of its own new route (up to 4.7 ps in run release_2). The SRAM
-inputs keep 20 ps at every stage, because their hold requirement comes from
-a typical view at every corner. In the flow their clock pins carry the
+hold time and 8 ps of uncertainty, derated and with the common part of the
+tree taken out, as the timer reports it). A margin of 10 ps covers the worst
+movement of that class, so those hops need no buffer. In tree order 6,318 of
+the 6,943 hops are of that class (see Scan chains). The same margin covers
+about 99% of the functional register inputs. An endpoint of another class
+that moves further after the tree is left to the ECO stage, which repairs it
+on extracted parasitics, where the margin of 5 ps covers the movement of its
+own new route (up to 4.7 ps in run release_2). Hops behind another gate were
+the class that moved most, and in tree order only 7 remain. The SRAM inputs
+keep 20 ps at every stage, because their hold requirement comes from a
+typical view at every corner. In the flow their clock pins carry the
 difference as added hold uncertainty, so that one repair serves both
-classes.
+margins. The sign-off modes carry no such uncertainty, so the 20 ps at the
+SRAM inputs is read from sign-off's timing tables at each corner.
 
 The ECO stage first moves cells on the paths under the margin to RVT where
 their setup slack exceeds 60 ps; a twin of another flavour has the same
@@ -297,10 +301,14 @@ first, and the leaves follow a walk of the tree that visits siblings from the
 latest mean clock arrival at the fast corner to the earliest. A hop between
 two leaves then sees little uncommon clock path, and where the two leaves
 are siblings its capture leaf has the earlier mean arrival, which adds to
-its hold. The
-core registers are cut into eight chains of equal length in that order, so
-scan_in and scan_out of a chain can lie anywhere in the block. No chain ends
-on a synchronizer's first stage.
+its hold. The step from the last leaf of one subtree to the first of the
+next goes from an early leaf to a late one, so those hops need the most
+repair. The core registers are cut into eight chains of equal length in that order, so
+the first and last register of a chain can lie anywhere in the block, up to
+about 230 um from its ports on the west edge. Those nets are buffered by the
+slew repair at global route. No chain ends on a synchronizer's first stage:
+the last register that is not one swaps places with the chain's end, which
+keeps the lengths.
 
 Units
 -----
