@@ -63,14 +63,30 @@ proc slew_violators {} {
     return $pins
 }
 
-# Returns the database instances that drive the net on a pin.
+# Returns the database instances that drive the net on a pin. The timer
+# reports names without the escapes that the database keeps in bus indices
+# of instance names, so a pin that the database does not find by name is
+# looked up through the timer.
 proc pin_drivers {pin_name} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL"} {
+    set block [ord::get_db_block]
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} {
+        set term [$block findBTerm $pin_name]
+    }
+    if {$term eq "NULL"} {
+        set pin [sta::find_pin $pin_name]
+        if {$pin ne "NULL" && $pin ne "" && [$pin instance] ne "NULL"} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst ne "NULL"} {
+                set term [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+            }
+        }
+    }
+    if {$term eq "NULL"} {
         utl::error FLW 962 "no pin $pin_name in the block"
     }
     set drivers {}
-    set net [$iterm getNet]
+    set net [$term getNet]
     if {$net ne "NULL"} {
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} {
