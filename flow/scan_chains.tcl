@@ -193,7 +193,23 @@ proc stitch_chains {chains report_name} {
     puts $report [format "%-6s %-9s %-12s %-12s %6s %9s %-9s %s" chain clock scan_in scan_out flops crossings inverted "last flop"]
     set index 0
     foreach chain $chains {
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
         set in_net [chain_head_net $index]
+        if {[llength [$in_net getBTerms]] > 0} {
+            # A scan_in unused in the RTL got no port buffer, so one is added
+            # here, at the port, to keep the chain's first flop off the pin.
+            # Without it the pin met the flop directly wherever hold repair
+            # put no cell in between (run release_5, scan_in[7]).
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+            set chain_net [odb::dbNet_create $block "scan_in_chain_$index"]
+            [$buffer findITerm A] connect $in_net
+            [$buffer findITerm Y] connect $chain_net
+            set pin_box [$scan_in getBBox]
+            set core [$block getCoreArea]
+            $buffer setLocation [expr {[$core xMin] + [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+            $buffer setPlacementStatus PLACED
+            set in_net $chain_net
+        }
         foreach inst $chain {
             [$inst findITerm SI] disconnect
         }
@@ -203,7 +219,6 @@ proc stitch_chains {chains report_name} {
             [[lindex $chain $position] findITerm SI] connect [output_net $previous]
         }
 
-        set scan_in [$block findBTerm "scan_in\[$index\]"]
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set sink [chain_tail_sink $index]
         set old_net [$sink getNet]
