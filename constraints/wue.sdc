@@ -32,12 +32,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Repair works to one margin over all endpoints, and the stages set it to
 # what each class of endpoint needs. The SRAM inputs rest on a typical view
 # alone and keep 20 ps of hold, so in the flow their clock pins carry the
-# difference as added uncertainty.
+# difference as added uncertainty. An uncertainty on a pin replaces the
+# clock's for both checks, so setup is given again: with hold alone, setup
+# at the SRAM inputs was read without uncertainty and leakage recovery left
+# 0.8 ps there (run release_5).
 if {$wue_mode eq "flow"} {
     set repair_margin 0
     if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
         set repair_margin $::env(HOLD_SLACK_MARGIN)
     }
+    set_clock_uncertainty -setup 35 [get_pins */u_macro/clk]
     set_clock_uncertainty -hold [expr {8 + 20 - $repair_margin}] [get_pins */u_macro/clk]
 }
 

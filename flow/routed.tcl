@@ -4,6 +4,7 @@ proc load_routed_block {results} {
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $results/6_final.odb
     read_sdc $results/6_final.sdc
+    set_clock_uncertainty -setup 35 [get_pins */u_macro/clk]
     set_clock_uncertainty -hold [expr {8 + 20 - $::env(WUE_HOLD_MARGIN)}] [get_pins */u_macro/clk]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_propagated_clock [all_clocks]
