@@ -33,3 +33,7 @@ release_4 recovered,98fe161,sign-off of the recovered block (one make signoff fr
 hold_survey,98fe161 (release_4's tree and routed base databases; uncommitted survey script),clock tree and routed base read only,,,,,,
 cts_4a,uncommitted: 6ee7e76 without the delay cells (tree-order chains; hold margins 10 ps and 20 ps at SRAM inputs),global route on release_4's placement,0.0012,0.0,0.0043,0,,8581
 cts_4b,6ee7e76,global route on release_4's placement,0.0010,0.0,0.0100,0,,8479
+release_5,6ee7e76 (recovery onward 90c71e9),sign-off of the closed block (clean clone; recovery stopped on FLW-0962 and was completed by hand; FAIL: scan_in[7] port buffer and record),0.0200,0.0,0.0059,0,0,8379
+release_5 recovered,6ee7e76 (recovery onward 90c71e9),sign-off of the recovered block (FAIL: scan_in[7] port buffer and record; SRAM address setup 0.8 ps),0.0008,0.0,0.0114,0,0,8379
+release_6,90c71e9,stopped by hand in detailed route (port buffer fault found in release_5),,,,,,
+release_7,429c91a,stopped by hand in synthesis (SRAM setup uncertainty fault found in release_5),,,,,,
