@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second set of cases was worked through the
 plan afterwards (rows SR), and the testbench found one more fault in the RTL
-(row BR), and the first full route one more in the floorplan (row RR). The
+(row BR), and full runs three more (rows RR): one in the floorplan at the first
+route, and two in the scan and margin changes at run release_5. The
 clock tree and power grid sections of the plan were reviewed
 again when the first routed trial changed them (rows CR), and the hold margin
 and scan chain sections when the chains were stitched in clock-tree order
@@ -115,12 +116,12 @@ miss in the last column.
      - Every endpoint except the SRAM inputs gets the same margin, 10 ps after the tree and 5 ps routed. A functional input at the worst movement of release 1.2 (-23.1 ps) ends at -13.1 ps after routing, and a scan hop behind another gate at its class's 1st percentile (-18.1 ps) at -8.1 ps.
      - medium
      - The plan now says there are two margins, not one a class. What moves further is left to the ECO stage on extracted parasitics, which routes the block again in any case. In tree order only 7 hops are behind another gate. A margin for functional inputs alone would need a per-pin margin that repair does not offer.
-     - ECO cells and hold at sign-off, run release_5
+     - ECO cells and hold at sign-off, run release_8
    * - HR-2
      - The table gave the SRAM inputs a margin of 20 ps above the class margin while the text and the constraints give 20 ps. At 20 ps the worst movement (-27.4 ps) ends at -7.4 ps, and the sign-off modes add no uncertainty at the macros, so 15 ps at an SRAM input would pass sign-off unreported.
      - medium
      - The table now says 20 ps. The ECO stage repairs the SRAM inputs to 20 ps on extracted parasitics, 5 ps above it before its route, and the SRAM input hold is read from sign-off's timing tables at every corner and mode.
-     - sign-off timing tables at SS, TT and FF in func and shift, run release_5
+     - sign-off timing tables at SS, TT and FF in func and shift, run release_8
    * - HR-3
      - The same-leaf hop's 15 ps seems to leave out the 5% early derate on clock-to-output, which would give 13.9 ps.
      - low
@@ -140,9 +141,19 @@ miss in the last column.
      - A chain cut in the gradient channel puts its last and first registers about 200 um from their west-edge ports. An SDFHx1 QN output driving about 40 fF of new wire after the tree may break the slew limit at SS.
      - medium
      - The slew repair at global route runs after the chains are stitched again, and the plan now says that it buffers those nets.
-     - sign-off check electrical (slew at SS) in func and shift, run release_5
+     - sign-off check electrical (slew at SS) in func and shift, run release_8
    * - HR-7
      - CI checks the placement-order chains, which the tree stage replaces, so a chain that the tree stage breaks or ends on a synchronizer's first stage is found only by make signoff.
      - low
      - No change in the stage. The end rule swaps two registers, so lengths stay as they are. The scan flush check traces and shifts every chain of the final database, and sign-off's crossings check fails a chain that ends on a synchronizer's first stage.
-     - own check scan-flush and sign-off check crossings, run release_5
+     - own check scan-flush and sign-off check crossings, run release_8
+   * - RR-2
+     - The scan_in ports are unused in the RTL and get no port buffer, so each chain's first flop hangs directly on its port. With hold buffers on every scan_in path (release 1.2) a cell stood between them, but once the tree-order chains needed none, sign-off's port buffer check failed on scan_in[7] (run release_5).
+     - high
+     - A BUFx2 is placed at each scan_in port that has none when the chains are stitched, as at scan_out.
+     - sign-off check electrical (port_buffers), run release_8
+   * - RR-3
+     - The hold uncertainty that the flow sets on the SRAM clock pins replaced the clock's uncertainty for setup as well, so the flow read setup at the SRAM inputs without its 35 ps. Leakage recovery then left an SRAM address input at +0.8 ps at SS against +10.1 ps in flow timing (run release_5).
+     - high
+     - The flow sets the setup uncertainty of those pins to 35 ps as well. A session with both values reads the sign-off figure of that path exactly.
+     - sign-off check slack at SS, run release_8

@@ -99,7 +99,8 @@ flow writes. The chains are stitched again in clock-tree order after the
 tree is built, so the order that holds for the delivered netlist is the one
 in reports/.../scan_chains_tree.rpt, not the placement order in
 scan_chains.rpt. Lengths are the same in both: 849 or 850 flops on each core
-chain and 158 on chain 8.
+chain and 158 on chain 8. Each scan_in and scan_out port has a BUFx2 of its
+own at the west edge.
 
 Power
 -----

@@ -259,7 +259,8 @@ the class that moved most, and in tree order only 7 remain. The SRAM inputs
 keep 20 ps at every stage, because their hold requirement comes from a
 typical view at every corner. In the flow their clock pins carry the
 difference as added hold uncertainty, so that one repair serves both
-margins. The sign-off modes carry no such uncertainty, so the 20 ps at the
+margins. An uncertainty on a pin replaces the clock's for setup too, so the
+same pins are also given the 35 ps of setup uncertainty. The sign-off modes carry no such uncertainty, so the 20 ps at the
 SRAM inputs is read from sign-off's timing tables at each corner.
 
 The ECO stage first moves cells on the paths under the margin to RVT where

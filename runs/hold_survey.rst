@@ -289,5 +289,5 @@ hop on one leaf (6,318 of them) kept at least 14.7 ps after the tree. cts_4a
 left hold at 4.3 ps at global route where the BUFx2 chains could not reach
 the margin; with the delay cells the repair met it.
 
-Not checked here: the routed result, the ECO and sign-off, which run
-release_5 gives from a clean checkout.
+Not checked here: the routed result, the ECO and sign-off. Runs release_5
+and release_8 give them from a clean checkout.
