@@ -10,7 +10,7 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run release_4 come from the
+because each is built from it. The views of run release_8 come from the
 recovered block that passed sign-off with the release bars (see the README).
 
 .. list-table::

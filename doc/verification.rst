@@ -131,7 +131,7 @@ Mutants
 -------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic. The
-testbench and the macro model catch all 30 and all 20 in runs release_1, release_3 and release_4, on
+testbench and the macro model catch all 30 and all 20 in runs release_1, release_3, release_4 and release_8, on
 both configurations. The table lists those
 that needed a particular check.
 

@@ -8,91 +8,122 @@ that applies a momentum step with stochastic rounding to the BF16 moments and
 weights. It is one flat ASAP7 block at 850 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![recovered layout, run release_4](runs/release_4.png)
+![recovered layout, run release_8](runs/release_8.png)
 
-The picture is the routed and recovered block of run release_4: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
+The picture is the routed and recovered block of run release_8: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 98fe161. All figures below come from run release_4:
-one `make signoff` of 98fe161 in a clean clone with an empty build folder,
-which exited 0 after 153.5 minutes, and two `--record` runs from the main
-checkout on the databases it built. It differs from release 1.1 (ce42c36,
-run release_3) only in the ECO stage: an endpoint under the guarded hold
-margin whose path the repair leaves as it was now gets a delay cell, so no
-endpoint is left under the flow's 20 ps margin. Release 1.0 is 298abe6 (run
-release_1). Timing, power, IR and clock figures are the sign-off command's,
-with `--release`. Bench, coverage and mutant figures come from the same
-sign-off runs. SRAM timing rests on the macros' typical view and is an
-estimate. The run records are runs/release_4.rst, runs/release_3.rst and
-runs/release_1.rst, and runs/signoff.csv was recorded from the databases of
-release_4. Later commits change only documents and the run record.
+Release 1.3 is commit 9fc9d00. All figures below come from run release_8:
+one `make signoff` of 9fc9d00 in a clean clone with an empty build folder,
+which built every stage and passed its own checks but exited 2 after 134
+minutes because its sign-off step was cut short (see Status), and
+`--record` and `--release` runs from the main checkout on the databases it
+built (runs/release_8.rst).
+It differs from release 1.2 in how hold is repaired: the scan chains are
+stitched again in clock-tree order once the tree is built, hold is repaired
+to 10 ps after the tree and to 5 ps on the routed block while the SRAM
+inputs keep 20 ps, the tree's hold repair may use the HB delay cells, and
+each scan_in port has a buffer of its own. The cause and the choice of
+margins are in runs/hold_survey.rst. The RTL is unchanged. Release 1.2
+(98fe161, run release_4) stays buildable from its commit with `make
+signoff`, and so do 1.1 (ce42c36) and 1.0 (298abe6). Timing, power, IR and
+clock figures are the sign-off command's, with `--release`. SRAM timing rests
+on the macros' typical view and is an estimate. runs/signoff.csv was recorded
+from the databases of release_8. Later commits change only documents and the
+run record.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_4 |
-| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.012 / +0.010 ns | release_4 |
-| hold at SS, TT, FF | 0 ns | +0.022 / +0.022 ns worst (FF); no endpoint under the flow's 20 ps margin at any corner, macro inputs 22.2 / 22.9 ps | release_4 |
-| shift mode (100 MHz) | setup and hold met | +3.73 / +3.61 ns setup (an output), hold as in func | release_4 |
-| clock-pin slew at TT | 60 ps | 37.5 / 37.4 ps | release_4 |
-| port register skew, clk_core | 5% of the period or 30 ps | 40 ps against 58.8 ps | release_4 |
-| data-pin slew | Liberty's 320 ps | 301 / 298 ps worst at SS | release_4 |
-| routing | no violation | 0 / 0 | release_4 |
-| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_4 |
-| static IR drop | 2% per rail (14 mV) | 1.14% VDD, 1.02% VSS at 61.9 mW | release_4 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 24.2%, RVT 61.5% before; SLVT 6.5%, RVT 89.4% after | release_4 (own check) |
-| leakage at TT | recovered | 0.983 mW before, 0.835 mW after | release_4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_8 |
+| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.017 / +0.010 ns | release_8 |
+| hold at SS, TT, FF | 0 ns | +0.008 / +0.010 ns worst (FF); SRAM inputs 23.0 / 24.1 ps at FF, the least of any corner | release_8 |
+| shift mode (100 MHz) | setup and hold met | +3.66 / +3.60 ns setup, hold as in func | release_8 |
+| clock-pin slew at TT | 60 ps | 25.8 / 25.7 ps | release_8 |
+| port register skew, clk_core | 5% of the period or 30 ps | 36 ps against 58.8 ps | release_8 |
+| data-pin slew | Liberty's 320 ps | met (electrical check) worst at SS | release_8 |
+| routing | no violation | 0 / 0 | release_8 |
+| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_8 |
+| static IR drop | 2% per rail (14 mV) | 1.14% VDD at 61.1 mW | release_8 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 28.3%, RVT 49.2% before; SLVT 7.1%, RVT 88.1% after | release_8 (own check) |
+| leakage at TT | recovered | 0.994 mW before, 0.832 mW after | release_8 |
 | accumulate throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (one row per cycle) | bench run workload |
 | update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (512 + 20 cycles a pass) | bench run workload |
 | accumulate latency | at most 8 cycles | held by the RTL assertion in all twelve runs and by the pipeline model | bench, make model |
-| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 72,520 placed with hold buffers and delay cells | release_4 |
-| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_4 |
-| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 56.9% after routing | CI, release_4 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_4 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_4 |
+| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 62,980 placed with hold buffers and delay cells | release_8 |
+| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_8 |
+| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 54.3% after routing | CI, release_8 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_8 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_8 |
+
+Release 1.3 against release 1.2, closed / recovered where the two differ:
+
+| figure | release 1.2 (release_4) | release 1.3 (release_8) |
+|---|---|---|
+| hold buffers, tree and global route (RSZ-0032) | 10,260 + 616 = 10,876 | 1,260 + 186 = 1,446 |
+| scan hops between clock leaf nets | 4,223 of 6,943 | 624 of 6,943 |
+| standard cells | 72,520 | 62,980 |
+| cell area (um2) | 9,031.4 | 8,373.9 |
+| utilization after routing | 56.9% | 54.3% |
+| leakage at TT, before / after recovery (mW) | 0.983 / 0.835 | 0.994 / 0.832 |
+| workload power at TT, closed / recovered (mW) | 61.89 / 61.27 | 61.15 / 60.42 |
+| ECO cells added | 170 (145 repair, 25 delay cells) | 9 (4 repair, 5 delay cells), and 247 swaps to RVT |
+| ECO detailed route | 37.5 min | 39.6 min |
+| setup at SS, closed / recovered (ps) | +11.9 / +10.0 | +16.8 / +10.1 |
+| hold at FF, closed / recovered (ps) | 21.8 / 21.5 | 8.3 / 10.3 |
+| worst SRAM input hold, any corner (ps) | 22.2 / 22.9 | 23.0 / 24.1 |
+| `make signoff` | 153.5 min | 134 min |
 
 ## Status
 
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
 that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
-release 1.2: each ended in SIGNOFF PASS with `--release` in the clean
-`make signoff` of run release_4, and again with `--record` and then with
-`--release` against that record on the same databases from the main
-checkout, with signoff/pending empty. Releases 1.0
-and 1.1 passed the same way in runs release_1 and release_3. RTL freeze is declared at commit c96497b, and the RTL has not
-changed since.
+release 1.3: on the databases that the clean `make signoff` of run release_8
+built, `--record` wrote runs/signoff.csv and ended in SIGNOFF PASS on each,
+lock included, and `--release` against that record then ended in SIGNOFF
+PASS on each, from the main checkout with signoff/pending empty. The
+`make signoff` itself exited 2 after 134 minutes. Its stages, views and own
+checks passed, but its two `--release` runs were cut short after about five
+minutes, every check printed until then passing, when the `--record` runs on
+the same configurations were started beside them (runs/release_8.rst).
+Releases 1.0 to 1.2 passed in runs release_1, release_3 and release_4. RTL
+freeze is declared at commit c96497b, and the RTL has not changed since.
 
 Closed:
 
 - the specification (doc/interface.rst) and plan (doc/plan.rst), the design
-  review table (doc/design_review.rst, rows DR, SR, BR, CR and RR), the
+  review table (doc/design_review.rst, rows DR, SR, BR, CR, HR and RR), the
   bit-exact reference model and both Murphi models
 - the complete RTL at full size (LANES = 4), and the twelve-run testbench
   with its macro model, which checks the bank clock gates
 - constraints for the func and shift modes, and one resolved SDC for each
   among the hand-off views
-- `make signoff`: scan, clock tree, routing, the ECO stage with hold repair
-  to the flow's 20 ps margin (swaps, then delay cells and a new route where
-  swaps cannot reach it), leakage recovery, GDS, the hand-off views, both
-  sign-off runs with the release bars, and the project's own checks
-- hold at least 20 ps at every endpoint, macro inputs among them, at every
-  corner and in both modes, on the closed and the recovered block
-  (release_4)
-- one `make signoff` of the release commit from a clean checkout (release_4)
+- `make signoff`: scan stitched in clock-tree order, clock tree, routing,
+  the ECO stage (swaps, then delay cells and a new route where swaps cannot
+  reach the margin), leakage recovery, GDS, the hand-off views, both sign-off
+  runs with the release bars, and the project's own checks
+- hold buffers of the tree and global route cut from 10,876 to 1,446, at
+  the cause (runs/hold_survey.rst), with setup at SS no worse than release
+  1.2 and every SRAM input at 20 ps of hold or more at every corner
+- one `make signoff` of the release commit from a clean checkout
+  (release_8), through its stages, views and own checks
 
 Known and not fixed:
 
-- The ECO routes the whole block again (37.5 minutes of detailed route in
-  release_4), since the detailed router works over the whole block and an
+- `make signoff` of 9fc9d00 has not exited 0 in one piece: in release_8 its
+  own `--release` runs were cut short, and the sign-off verdict comes from
+  runs from the main checkout on its databases.
+
+- Hold at FF outside the SRAM inputs is repaired to 5 ps on the routed
+  block, not to 20 ps as in release 1.2, so the closed block has
+  8.3 ps at FF. The margins are derived in doc/plan.rst (Hold
+  margin).
+- The ECO routes the whole block again (39.6 minutes of detailed route in
+  release_8), since the detailed router works over the whole block and an
   incremental route stopped on pins without an access point (run
   eco_route_1).
-- Setup at SS has 12 ps on the closed block and 10 ps on the recovered one
-  (the margin that recovery keeps). On its own parasitics the ECO's new
-  route left setup at -7.9 ps, and swaps to SLVT brought it back to
-  +11.9 ps (runs/release_4.rst).
-- The clock tree stage inserts 10,441 hold buffers, most on scan inputs,
-  because the chains are stitched by placement without regard to the clock
-  tree (runs/cts_3.rst).
+- Setup at SS has 16.8 ps on the closed block and 10.1 ps on
+  the recovered one (the margin that recovery keeps).
 - SRAM timing comes from the macros' typical view alone, with a derate, and
   is an estimate at the slow and fast corners.
 - DRC runs the deck on 58 of the 288 windows that the sign-off command draws.
