@@ -88,6 +88,15 @@ to the pin with the latency that the timing views state. Both resets are
 asynchronous pins, sampled by synchronizers in each clock domain, and must be
 held for at least 32 ns.
 
+The block is timed alone, with a BUFx4 driving each input pin and clk_core
+entering at its pin. Inside it, hold at FF is 10.3 ps at the worst on the
+delivered (recovered) block in run release_8, and 24.1 ps or more at any SRAM
+input. Outside the SRAM inputs that is 5 ps of repair margin on top of the
+8 ps of hold uncertainty (doc/plan.rst, Hold margin). A chip that times the
+block flat, with its own clock driver and its own parasitics at the pins,
+should check that this margin still holds there: the block's own figures
+were not measured in a chip-level run.
+
 Test
 ----
 
