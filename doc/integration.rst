@@ -10,8 +10,10 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run release_8 come from the
+because each is built from it. The views of run release_9 come from the
 recovered block that passed sign-off with the release bars (see the README).
+Its netlist and Liberty views equal release_8's byte for byte, and its GDS
+differs only in the dates of its records.
 
 .. list-table::
    :header-rows: 1

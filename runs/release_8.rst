@@ -199,5 +199,7 @@ Against release 1.2
 Leakage before recovery did not fall with the cell count: the closed block
 has more SLVT (28.3% against 24.2%), since fewer RVT hold buffers dilute it
 and the ECO's last swaps went to SLVT, while the HB delay cells are RVT.
-After recovery leakage is 0.4% lower. Not done: a ``make signoff`` of
-9fc9d00 whose own sign-off step ran to its end.
+After recovery leakage is 0.4% lower. Not done in this run: a ``make
+signoff`` whose own sign-off step ran to its end. Run release_9 did that for
+61c4f62, which has the flow of 9fc9d00 and this run's record, and repeated
+this run's databases byte for byte (runs/release_9.rst).

@@ -39,3 +39,5 @@ release_6,90c71e9,stopped by hand in detailed route (port buffer fault found in 
 release_7,429c91a,stopped by hand in synthesis (SRAM setup uncertainty fault found in release_5),,,,,,
 release_8,9fc9d00,sign-off of the closed block (one make signoff from a clean checkout; --record and --release from the main checkout; release 1.3),0.0168,0.0,0.0083,0,0,8374
 release_8 recovered,9fc9d00,sign-off of the recovered block (one make signoff from a clean checkout; --record and --release from the main checkout; release 1.3),0.0101,0.0,0.0103,0,0,8374
+release_9,61c4f62,sign-off of the closed block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.3),0.0168,0.0,0.0083,0,0,8374
+release_9 recovered,61c4f62,sign-off of the recovered block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.3),0.0101,0.0,0.0103,0,0,8374

@@ -8,18 +8,20 @@ that applies a momentum step with stochastic rounding to the BF16 moments and
 weights. It is one flat ASAP7 block at 850 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![recovered layout, run release_8](runs/release_8.png)
+![recovered layout, runs release_8 and release_9](runs/release_8.png)
 
-The picture is the routed and recovered block of run release_8: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
+The picture is the routed and recovered block of runs release_8 and release_9, whose databases are equal byte for byte: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge.
 
 ## Release 1.3
 
-Release 1.3 is commit 9fc9d00. All figures below come from run release_8:
-one `make signoff` of 9fc9d00 in a clean clone with an empty build folder,
-which built every stage and passed its own checks but exited 2 after 134
-minutes because its sign-off step was cut short (see Status), and
-`--record` and `--release` runs from the main checkout on the databases it
-built (runs/release_8.rst).
+Release 1.3 is commit 61c4f62. All figures below come from run release_9:
+one `make signoff` of 61c4f62 in a clean clone with an empty build folder,
+which built every stage, passed its own checks and both sign-off runs with
+`--release`, and exited 0 after 137.1 minutes, then `--record` on its
+databases, which left runs/signoff.csv unchanged (runs/release_9.rst).
+61c4f62 has the flow of 9fc9d00, which run release_8 built first, and the
+record that release_8 wrote; release_9 repeated release_8's databases byte
+for byte (runs/release_8.rst).
 It differs from release 1.2 in how hold is repaired: the scan chains are
 stitched again in clock-tree order once the tree is built, hold is repaired
 to 10 ps after the tree and to 5 ps on the routed block while the SRAM
@@ -30,35 +32,35 @@ margins are in runs/hold_survey.rst. The RTL is unchanged. Release 1.2
 signoff`, and so do 1.1 (ce42c36) and 1.0 (298abe6). Timing, power, IR and
 clock figures are the sign-off command's, with `--release`. SRAM timing rests
 on the macros' typical view and is an estimate. runs/signoff.csv was recorded
-from the databases of release_8. Later commits change only documents and the
-run record.
+from the databases of release_8, and release_9's `--record` runs wrote the
+same file. Later commits change only documents and run records.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_8 |
-| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.017 / +0.010 ns | release_8 |
-| hold at SS, TT, FF | 0 ns | +0.008 / +0.010 ns worst (FF); SRAM inputs 23.0 / 24.1 ps at FF, the least of any corner | release_8 |
-| shift mode (100 MHz) | setup and hold met | +3.66 / +3.60 ns setup, hold as in func | release_8 |
-| clock-pin slew at TT | 60 ps | 25.8 / 25.7 ps | release_8 |
-| port register skew, clk_core | 5% of the period or 30 ps | 36 ps against 58.8 ps | release_8 |
-| data-pin slew | Liberty's 320 ps | met (electrical check) worst at SS | release_8 |
-| routing | no violation | 0 / 0 | release_8 |
-| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_8 |
-| static IR drop | 2% per rail (14 mV) | 1.14% VDD at 61.1 mW | release_8 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 28.3%, RVT 49.2% before; SLVT 7.1%, RVT 88.1% after | release_8 (own check) |
-| leakage at TT | recovered | 0.994 mW before, 0.832 mW after | release_8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_9 |
+| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.017 / +0.010 ns | release_9 |
+| hold at SS, TT, FF | 0 ns | +0.008 / +0.010 ns worst (FF); SRAM inputs 23.0 / 24.1 ps at FF, the least of any corner | release_9 |
+| shift mode (100 MHz) | setup and hold met | +3.66 / +3.60 ns setup, hold as in func | release_9 |
+| clock-pin slew at TT | 60 ps | 25.8 / 25.7 ps | release_9 |
+| port register skew, clk_core | 5% of the period or 30 ps | 36 ps against 58.8 ps | release_9 |
+| data-pin slew | Liberty's 320 ps | met (electrical check) worst at SS | release_9 |
+| routing | no violation | 0 / 0 | release_9 |
+| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_9 |
+| static IR drop | 2% per rail (14 mV) | 1.14% VDD at 61.1 mW | release_9 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 28.3%, RVT 49.2% before; SLVT 7.1%, RVT 88.1% after | release_9 (own check) |
+| leakage at TT | recovered | 0.994 mW before, 0.832 mW after | release_9 |
 | accumulate throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (one row per cycle) | bench run workload |
 | update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (512 + 20 cycles a pass) | bench run workload |
 | accumulate latency | at most 8 cycles | held by the RTL assertion in all twelve runs and by the pipeline model | bench, make model |
-| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 62,980 placed with hold buffers and delay cells | release_8 |
-| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_8 |
-| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 54.3% after routing | CI, release_8 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_8 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_8 |
+| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 62,980 placed with hold buffers and delay cells | release_9 |
+| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_9 |
+| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 54.3% after routing | CI, release_9 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_9 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_9 |
 
 Release 1.3 against release 1.2, closed / recovered where the two differ:
 
-| figure | release 1.2 (release_4) | release 1.3 (release_8) |
+| figure | release 1.2 (release_4) | release 1.3 (release_8, release_9) |
 |---|---|---|
 | hold buffers, tree and global route (RSZ-0032) | 10,260 + 616 = 10,876 | 1,260 + 186 = 1,446 |
 | scan hops between clock leaf nets | 4,223 of 6,943 | 624 of 6,943 |
@@ -68,24 +70,24 @@ Release 1.3 against release 1.2, closed / recovered where the two differ:
 | leakage at TT, before / after recovery (mW) | 0.983 / 0.835 | 0.994 / 0.832 |
 | workload power at TT, closed / recovered (mW) | 61.89 / 61.27 | 61.15 / 60.42 |
 | ECO cells added | 170 (145 repair, 25 delay cells) | 9 (4 repair, 5 delay cells), and 247 swaps to RVT |
-| ECO detailed route | 37.5 min | 39.6 min |
+| ECO detailed route | 37.5 min | 39.6 min, 40.4 min |
 | setup at SS, closed / recovered (ps) | +11.9 / +10.0 | +16.8 / +10.1 |
 | hold at FF, closed / recovered (ps) | 21.8 / 21.5 | 8.3 / 10.3 |
 | worst SRAM input hold, any corner (ps) | 22.2 / 22.9 | 23.0 / 24.1 |
-| `make signoff` | 153.5 min | 134 min |
+| `make signoff` | 153.5 min | 137.1 min (release_9, exit 0) |
 
 ## Status
 
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
 that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
-release 1.3: on the databases that the clean `make signoff` of run release_8
-built, `--record` wrote runs/signoff.csv and ended in SIGNOFF PASS on each,
-lock included, and `--release` against that record then ended in SIGNOFF
-PASS on each, from the main checkout with signoff/pending empty. The
-`make signoff` itself exited 2 after 134 minutes. Its stages, views and own
-checks passed, but its two `--release` runs were cut short after about five
-minutes, every check printed until then passing, when the `--record` runs on
-the same configurations were started beside them (runs/release_8.rst).
+release 1.3: one `make signoff` of 61c4f62 from a clean checkout with an
+empty build folder (run release_9) ended both `--release` runs in SIGNOFF
+PASS, lock and record included, passed its own checks and exited 0, with
+signoff/pending empty. `--record` on its databases then ended in SIGNOFF
+PASS on each and left runs/signoff.csv as release_8 had written it. In run
+release_8, the first build of the same flow (9fc9d00), the make exited 2
+because its sign-off runs were cut short by others started beside them
+(runs/release_8.rst).
 Releases 1.0 to 1.2 passed in runs release_1, release_3 and release_4. RTL
 freeze is declared at commit c96497b, and the RTL has not changed since.
 
@@ -105,21 +107,17 @@ Closed:
 - hold buffers of the tree and global route cut from 10,876 to 1,446, at
   the cause (runs/hold_survey.rst), with setup at SS no worse than release
   1.2 and every SRAM input at 20 ps of hold or more at every corner
-- one `make signoff` of the release commit from a clean checkout
-  (release_8), through its stages, views and own checks
+- one `make signoff` of the release commit from a clean checkout, exit 0
+  (release_9), repeating release_8's databases byte for byte
 
 Known and not fixed:
-
-- `make signoff` of 9fc9d00 has not exited 0 in one piece: in release_8 its
-  own `--release` runs were cut short, and the sign-off verdict comes from
-  runs from the main checkout on its databases.
 
 - Hold at FF outside the SRAM inputs is repaired to 5 ps on the routed
   block, not to 20 ps as in release 1.2, so the closed block has
   8.3 ps at FF. The margins are derived in doc/plan.rst (Hold
   margin).
 - The ECO routes the whole block again (39.6 minutes of detailed route in
-  release_8), since the detailed router works over the whole block and an
+  release_8, 40.4 in release_9), since the detailed router works over the whole block and an
   incremental route stopped on pins without an access point (run
   eco_route_1).
 - Setup at SS has 16.8 ps on the closed block and 10.1 ps on
