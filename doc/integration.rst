@@ -42,6 +42,9 @@ differs only in the dates of its records.
    * - cell counts
      - vt_cells_closed.txt, vt_cells_recovered.txt
      - standard cells by threshold voltage (SLVT, LVT, RVT), without taps, fill and decap, before and after leakage recovery
+   * - spare cells
+     - wue_spares.csv
+     - every spare cell with its instance name, cell, lower left corner in um and orientation (see `Spare cells`_)
 
 Timing views
 ------------
@@ -112,6 +115,24 @@ in reports/.../scan_chains_tree.rpt, not the placement order in
 scan_chains.rpt. Lengths are the same in both: 849 or 850 flops on each core
 chain and 158 on chain 8. Each scan_in and scan_out port has a BUFx2 of its
 own at the west edge.
+
+Spare cells
+-----------
+
+The block carries 57 groups of 18 spare cells in RVT, on a grid of about
+21 x 19 um over the standard-cell area, so that every register has a group
+within 25 um. A group is named ``spare_gNN`` and holds two each of NAND2x1,
+NOR2x1, INVx1 and BUFx2, one each of AOI21x1, OAI21x1, AO21x1, OA21x2,
+XOR2x2 and XNOR2x2, and two SDFHx1 flops. Every input is tied low by one of
+the group's two TIELOx1 cells (``spare_gNN_tie_gates`` and
+``spare_gNN_tie_flops``, which are also the names of their nets), and every
+output is open. The flops' clock pins are on the clk_core tree, and the
+flops are on no scan chain. A fix in metal cuts the branch of the tie net to
+the inputs it uses and routes the new connections; the cells, the tie cells
+and every other wire stay as they are. The gates and tie cells are
+dont_touch in the delivered database. wue_spares.csv lists the cells with
+their places. They appear in the netlist and the Liberty views like any
+other cell, with no timing arc to a port.
 
 Power
 -----

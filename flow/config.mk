@@ -64,7 +64,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.56
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # timing repair, in ps
 # The tree and global route repair hold to 10 ps, and the routed stages to

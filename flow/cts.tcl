@@ -239,7 +239,9 @@ proc tree_order {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        } elseif {[string match SDFH* $master]} {
             lappend registers $inst
         } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
             foreach output [$inst getITerms] {

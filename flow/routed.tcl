@@ -160,6 +160,9 @@ proc swap_passes {round setup_margin hold_margin} {
         set swaps 0
         if {$setup < $setup_margin} {
             foreach {name inst} [cells_on_failing_paths max $setup_margin] {
+                if {[string match spare_* $name]} {
+                    continue
+                }
                 set twin [flavour_twin [$inst getMaster] SL]
                 if {$twin ne "NULL" && ![dict exists $clock_cells $name]} {
                     $inst swapMaster $twin
@@ -169,6 +172,9 @@ proc swap_passes {round setup_margin hold_margin} {
         }
         if {$hold < $hold_margin} {
             foreach {name inst} [cells_on_failing_paths min $hold_margin] {
+                if {[string match spare_* $name]} {
+                    continue
+                }
                 set twin [flavour_twin [$inst getMaster] R]
                 if {$twin eq "NULL" || [dict exists $clock_cells $name]} {
                     continue

@@ -46,7 +46,7 @@ proc scan_flops {} {
     set flops {}
     set root {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set clock [clock_root [$inst findITerm CLK]]
@@ -284,7 +284,7 @@ proc remove_unloaded_buffers {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![is_buffer $inst]} {
+            if {![is_buffer $inst] || [$inst isDoNotTouch]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]

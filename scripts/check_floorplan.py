@@ -143,7 +143,9 @@ check(settings.get("MAX_ROUTING_LAYER") == "M7", "MAX_ROUTING_LAYER is not M7")
 check(settings.get("MIN_ROUTING_LAYER") == "M2", "MIN_ROUTING_LAYER is not M2")
 
 # scan
-flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]
+# spare flops are held by the spare check
+flops = [inst for inst in block.getInsts()
+         if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
 check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
 

@@ -8,7 +8,7 @@ CHECKS_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 
 # leakage recovery writes its own database, which is given here once it exists
 CHECKS_VT_ODB ?= $(CHECKS_ODB)
 
-OWN_CHECKS := scan-flush reset-x reset-x-synth reset-x-layout vt-mix
+OWN_CHECKS := scan-flush reset-x reset-x-synth reset-x-layout vt-mix spares
 
 .PHONY: own-checks $(OWN_CHECKS) checks-database
 
@@ -43,3 +43,6 @@ CHECKS_VT_BEFORE ?=
 vt-mix: checks-database
 	$(if $(CHECKS_VT_BEFORE),openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(CHECKS_VT_BEFORE))
 	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(CHECKS_VT_ODB) --require
+
+spares: checks-database
+	openroad -no_init -no_splash -exit -python scripts/check_spares.py $(CHECKS_ODB)

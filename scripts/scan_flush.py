@@ -115,7 +115,9 @@ for chain in range(CHAINS):
 
 if failed:
     fail(f"chains {failed} of {CHAINS} do not shift")
-netlist_flops = len(re.findall(r"^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+\s", open(netlist).read(), re.M))
-if netlist_flops != flops:
-    fail(f"the netlist has {netlist_flops} flops and the chains {flops}")
-print(f"PASS scan flush: {CHAINS} chains, {flops} flops, {cycles} cycles, at least {MARGIN + 1} bits each")
+# spare flops stay off the chains
+names = re.findall(r"^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+\s+(\S+)", open(netlist).read(), re.M)
+spares = sum(1 for name in names if name.startswith("spare_"))
+if len(names) - spares != flops:
+    fail(f"the netlist has {len(names) - spares} flops besides {spares} spares and the chains {flops}")
+print(f"PASS scan flush: {CHAINS} chains, {flops} flops, {cycles} cycles, at least {MARGIN + 1} bits each, {spares} spare flops off the chains")

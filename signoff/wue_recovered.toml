@@ -39,7 +39,7 @@ vars = { WUE_MODE = "shift" }
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+reason = "scan flops are swapped in after synthesis, and the chains are stitched by placement and again in clock-tree order once the tree is built"
 
 [power]
 workload = "test=workload"
