@@ -43,21 +43,52 @@ RECOVERED_RESULTS = $(FLOW_WORK)/results/asap7/wue/recovered
 
 # The ECO's swaps after a new route need that route's parasitics, which the
 # final report extracts; its own extraction would drop the router's patches.
+# The run fails if any signal net off the changed cells has wires other than
+# the base route's.
+ECO_CORES ?= 8
+ECO_ORFS = $(ORFS_ANY) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
+
 eco:
-	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		WUE_START=$(FLOW_WORK)/results/asap7/wue/base
-	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
 		WUE_START=$(ECO_RESULTS)
-	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds
+	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+		WUE_START=$(ECO_RESULTS)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-wires
+
+.PHONY: eco-wires
+
+eco-wires:
+	openroad -no_init -no_splash -exit -python scripts/compare_wires.py \
+		$(FLOW_WORK)/results/asap7/wue/base/6_final.odb $(ECO_RESULTS)/6_final.odb
 
 recover:
 	$(ORFS_ANY) FLOW_VARIANT=recovered run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=6_0_recover \
 		WUE_START=$(ECO_RESULTS)
 	$(ORFS_ANY) FLOW_VARIANT=recovered do-6_report do-gds
 	cp $(RECOVERED_RESULTS)/6_1_fill.sdc $(RECOVERED_RESULTS)/6_final.sdc
+
+# metal-only trial on the recovered block, judged by
+# signoff/wue_spare_trial.toml and not released
+SPARE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/wue/spare_trial
+SPARE_TRIAL_ROUTE = -bottom_routing_layer M2 -top_routing_layer M4
+
+.PHONY: spare-trial
+
+spare-trial:
+	$(ORFS_ANY) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=6_0_spare_trial \
+		WUE_START=$(RECOVERED_RESULTS) WUE_ROUTE_ARGS='$(SPARE_TRIAL_ROUTE)'
+	$(ORFS_ANY) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_spare_trial_clean \
+		WUE_START=$(SPARE_TRIAL_RESULTS) WUE_ROUTE_ARGS='$(SPARE_TRIAL_ROUTE)'
+	$(ORFS_ANY) FLOW_VARIANT=spare_trial do-6_report do-gds
+	cp $(SPARE_TRIAL_RESULTS)/6_1_fill.sdc $(SPARE_TRIAL_RESULTS)/6_final.sdc
+	openroad -no_init -no_splash -exit -python scripts/compare_wires.py \
+		$(RECOVERED_RESULTS)/6_final.odb $(SPARE_TRIAL_RESULTS)/6_final.odb --list
 
 # hand-off views
 # Each corner's Liberty and SPEF, and each mode's constraints, are written
@@ -84,6 +115,8 @@ views:
 	done
 	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(ECO_RESULTS)/6_final.odb > $(VIEWS)/vt_cells_closed.txt
 	openroad -no_init -no_splash -exit -python scripts/vt_mix.py $(VIEWS_RESULTS)/6_final.odb > $(VIEWS)/vt_cells_recovered.txt
+	openroad -no_init -no_splash -exit -python scripts/check_spares.py $(VIEWS_RESULTS)/6_final.odb \
+		--list $(VIEWS)/wue_spares.csv > $(VIEWS)/spares.txt
 	ls -l $(VIEWS)
 
 # sign-off
@@ -115,6 +148,7 @@ FLOW_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 check-floorplan:
 	openroad -no_init -exit -no_splash -python scripts/check_floorplan.py \
 		--results $(FLOW_RESULTS) --placed $(FLOW_PLACED)
+	openroad -no_init -exit -no_splash -python scripts/check_spares.py $(FLOW_PLACED)
 
 flow-checks:
 	for mode in flow func shift; do \

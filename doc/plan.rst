@@ -274,11 +274,18 @@ than extraction does and so reads hold up to about 10 ps better on some
 endpoints; each endpoint is therefore judged by its extracted slack plus
 what the repair gained on it, and one that stays under the guarded margin
 gets a delay cell in front of its pin, where its setup slack allows. The
-delay cells are placed with every other cell locked. The detailed router
-works over the whole block however few nets change, and an incremental
-route stopped on pins of untouched nets without an access point, so every
-signal wire is destroyed and the block is routed from its global route
-guides, as the base route is. The database is written before any
+delay cells are placed with every other cell locked. Only the nets whose
+pins changed are routed, and every other signal wire stays as the base
+route left it, so that a late fix changes the masks only where it must. The
+detailed router takes every net with a guide as its own, so for the route
+each other net is made special, its wires copied into special wires and its
+guides set aside, and afterwards it gets its own wires and guides back. The
+router misses corner spacing against those special wires, so a second
+session checks the area of each routed net with the router's checker on the
+written database, and routes a net that a marker names again around an
+obstruction on that marker, which leaves its neighbour as it was.
+scripts/compare_wires.py then fails the stage if any net off the changed
+pins has other wires than the base route. The database is written before any
 extraction, which would drop the router's patches; the final report then
 extracts the new routing, and a second session repeats the swaps on that
 SPEF to the margin itself. The ECO keeps 12 ps of setup at the slow corner.
@@ -310,6 +317,63 @@ about 230 um from its ports on the west edge. Those nets are buffered by the
 slew repair at global route. No chain ends on a synchronizer's first stage:
 the last register that is not one swaps places with the chain's end, which
 keeps the lengths.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed in the base layers so that a late fix can
+be made in metal alone. They are created after global placement, once the
+registers have their places, and the legalizer then fits them into the
+rows. The grid has eleven columns and six rows over the core, a pitch of
+20.91 x 18.81 um. A grid point that falls on a macro or its halo moves to
+the nearest point 3 um clear of the halo when that lies within half a
+pitch, and is dropped otherwise, or when it comes within half a pitch of a
+point already kept. This leaves 57 of the 66 points, along the channels and
+the north band, and no register more than 25 um (Manhattan) from a group
+centre. A regular grid does not follow the logic, so it serves a fix that
+is not yet known equally well everywhere.
+
+Each group holds the cells below, 18 in all, so the block carries 1,026
+spare cells, about 1.7% of its standard cells. The gates are those that
+the mode control, the register file and the ports use most (their NAND2,
+NOR2, INV, AO21 and OA21 at drive 1, and their XOR and XNOR at drive 2), and
+the flops are the scan flop that every register of the block uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+   * - NAND2x1, NOR2x1, INVx1, BUFx2
+     - 2 each
+   * - AOI21x1, OAI21x1, AO21x1, OA21x2
+     - 1 each
+   * - XOR2x2, XNOR2x2
+     - 1 each
+   * - SDFHx1
+     - 2
+   * - TIELOx1
+     - 2
+
+Every spare cell is RVT, because spares spend their life idle and RVT
+leaks least of the three flavours the block uses. A flavour cannot change
+in metal, and the control logic that a fix would touch has slack at RVT.
+Every input is tied low, the gates' inputs by one tie cell of the group and
+the flops' D, SI and SE by the other, so a fix frees an input by cutting one
+branch of a tie net. Outputs are left open. The gates and tie cells are
+dont_touch, so that repair, resizing and buffer removal leave them alone.
+The flops are not, because the tree builder stops at a dont_touch sink
+(ODB-0370). Their clock pins are on the clk_core tree: a spare register
+used by a fix must be clocked with the skew of the registers around it, and
+a clock pin tied off would need a new clock wire from a leaf, which changes
+that leaf's load and skew. The 114 spare flops add under 2% to clk_core's
+sinks. They are kept out of the scan chains, since adding a register to a
+chain would move every chain's hops. The ECO's flavour swaps skip them by
+name, and leakage recovery only moves LVT and SLVT cells, so neither
+touches a spare. scripts/check_spares.py holds the placed block in CI and
+the handed-off block in the own checks to this plan (mix, flavour, ties,
+open outputs, clock, grid and reach), and writes the list of spare cells
+with their places among the hand-off views.
 
 Units
 -----

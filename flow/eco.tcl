@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 load_routed_block $::env(WUE_START)
 
 lassign [worst_slacks] setup_before hold_before
@@ -12,9 +13,8 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 1
 # rests on a typical view alone. Setup keeps 12 ps at the slow corner, above
 # the 10 ps that leakage recovery keeps. Flavour swaps come first, since
 # they need no placement or routing. What they leave under the margin gets
-# new delay cells and a detailed route, whose router works over the whole
-# block again (as long as the base route), and a second round of swaps on
-# the parasitics of the new routing.
+# new delay cells and a detailed route of the nets whose pins changed, and a
+# second round of swaps on the parasitics of the new routing.
 set setup_margin 12.0
 set hold_margin $::env(WUE_HOLD_MARGIN)
 report_hold_margin eco $hold_margin
@@ -45,6 +45,7 @@ if {$route} {
 # Only what the swaps leave is repaired with new and resized cells. Cells
 # already placed are locked while the legalizer makes room for new and
 # resized cells, so that only those move.
+close [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
 if {$route} {
     set block [ord::get_db_block]
     remove_fillers
@@ -132,24 +133,13 @@ if {$route} {
     puts "eco: $added new cells, $moved cells resized or moved, [dict size $touched] nets with new guides"
     global_route -end_incremental
 
-    # The detailed router works over the whole block however few nets
-    # changed, and on this block it then stopped in its third pass on pins of
-    # untouched nets that had no access point (DRT-1231, run eco_route_1).
-    # So every signal wire is destroyed and the block is routed again from
-    # its guides, as the base route was.
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    puts "eco: $destroyed nets to route again from their guides"
     orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
+    set markers [route_changed_nets [dict values $touched] $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+    foreach name [dict keys $touched] {
+        puts $stream $name
+    }
+    close $stream
     if {$markers > 0} {
         utl::error FLW 970 "the ECO route leaves $markers violations"
     }

@@ -41,3 +41,5 @@ release_8,9fc9d00,sign-off of the closed block (one make signoff from a clean ch
 release_8 recovered,9fc9d00,sign-off of the recovered block (one make signoff from a clean checkout; --record and --release from the main checkout; release 1.3),0.0101,0.0,0.0103,0,0,8374
 release_9,61c4f62,sign-off of the closed block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.3),0.0168,0.0,0.0083,0,0,8374
 release_9 recovered,61c4f62,sign-off of the recovered block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.3),0.0101,0.0,0.0103,0,0,8374
+eco_route_2,77613f2 with the ECO route of the working tree,ECO route of 18 nets (routing and drc fail on 2 M3 corner-spacing markers),0.0123,0.0,0.0100,,2,
+eco_route_3,77613f2 with the ECO route of the working tree,ECO route of 18 nets and clean-up of 2 corner-spacing markers around obstructions (routing passes),,,,,0,

@@ -12,6 +12,11 @@ synth = "$flow/results/asap7/wue/base/1_2_yosys.v"
 odb = "$flow/results/asap7/wue/$stage/6_final.odb"
 gds = "$flow/results/asap7/wue/$stage/6_final.gds"
 
+[frozen]
+start = "$flow/results/asap7/wue/base/6_final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO swaps flavours and adds repair buffers and delay cells in the gaps of the routed base, and routes only the nets whose pins changed"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_models.sv"]
@@ -34,7 +39,7 @@ vars = { WUE_MODE = "shift" }
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+reason = "scan flops are swapped in after synthesis, and the chains are stitched by placement and again in clock-tree order once the tree is built"
 
 [power]
 workload = "test=workload"

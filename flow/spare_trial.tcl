@@ -1,0 +1,80 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+load_routed_block $::env(WUE_START)
+set block [ord::get_db_block]
+
+# worst hold endpoint at the fast corner
+set path_end [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] 0]
+set endpoint [$path_end pin]
+set endpoint_name [get_full_name $endpoint]
+set slack_before [sta::time_sta_ui [$path_end slack]]
+puts [format "trial: worst hold at the fast corner %.1f ps at %s" $slack_before $endpoint_name]
+set sink [sta::sta_to_db_pin $endpoint]
+if {$sink eq "NULL"} {
+    utl::error FLW 980 "the worst hold endpoint $endpoint_name is not a cell pin"
+}
+set net [$sink getNet]
+lassign [[$sink getInst] getLocation] sink_x sink_y
+
+# nearest free spare buffer
+set spare NULL
+set best 1e30
+foreach inst [$block getInsts] {
+    if {![string match spare_g*_buf_* [$inst getName]]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    if {![string match spare_g*_tie_gates [[$input getNet] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set spare $inst
+    }
+}
+if {$spare eq "NULL"} {
+    utl::error FLW 981 "no free spare buffer"
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "trial: %s (%s), %.1f um from %s" [$spare getName] [[$spare getMaster] getName] \
+    [expr {$best / double($dbu)}] [[$sink getInst] getName]]
+
+# connections
+# The spare goes between the endpoint's net and its pin, so its delay adds
+# to the hold path. Its input leaves the group's tie net, which is routed
+# again as well. The new wires stay on M2 to M4, so that M5 and above keep
+# their masks.
+set_routing_layers -signal M2-M4
+global_route -start_incremental
+set tie_net [[$spare findITerm A] getNet]
+set new_net [odb::dbNet_create $block trial_hold_net]
+$spare setDoNotTouch 0
+[$spare findITerm A] disconnect
+$sink disconnect
+[$spare findITerm A] connect $net
+[$spare findITerm Y] connect $new_net
+$sink connect $new_net
+$spare setDoNotTouch 1
+set changed [list $net $new_net $tie_net]
+foreach changed_net $changed {
+    if {[$changed_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed_net getWire]
+    }
+}
+global_route -end_incremental
+
+set markers [route_changed_nets $changed $::env(REPORTS_DIR)/trial_route_drc.rpt {*}$::env(WUE_ROUTE_ARGS)]
+set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+foreach changed_net $changed {
+    puts $stream [$changed_net getName]
+}
+close $stream
+if {$markers > 0} {
+    utl::error FLW 982 "the trial route leaves $markers violations"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(WUE_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
