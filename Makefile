@@ -37,6 +37,7 @@ ci:
 -include model/mode.mk
 -include flow.mk
 -include scripts/checks.mk
+-include scripts/survey.mk
 
 clean:
 	rm -rf build/*
