@@ -9,7 +9,8 @@ route, and two in the scan and margin changes at run release_5. The
 clock tree and power grid sections of the plan were reviewed
 again when the first routed trial changed them (rows CR), and the hold margin
 and scan chain sections when the chains were stitched in clock-tree order
-(rows HR). Each row gives the failing case, its severity, the change made
+(rows HR). The spare cells and the ECO route of the changed nets alone were
+reviewed when they were added to the plan (rows SP). Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering test that fails is listed as a
 miss in the last column.
 
@@ -157,3 +158,43 @@ miss in the last column.
      - high
      - The flow sets the setup uncertainty of those pins to 35 ps as well. A session with both values reads the sign-off figure of that path exactly.
      - sign-off check slack at SS, run release_8
+   * - SP-1
+     - Each spare tie cell and the net it drives shared one name (``spare_g45_tie_gates``), which Verilog forbids: Icarus, Verilator and Yosys reject the written netlist, and the SPEF name map held the name twice, so 4,000 tie-net nodes were dropped from the parasitics (STA-1652).
+     - high
+     - The tie nets are named ``spare_gNN_low_gates`` and ``spare_gNN_low_flops``.
+     - own checks reset-x-layout and scan-flush, which compile the routed netlist with Icarus, and sign-off's netlist bench, in the release run
+   * - SP-2
+     - The ECO route takes a changed net up whole. A fix kept to M2 to M4 on the net of a port register (541 of the 588 port nets have wires on M5 to M7) leaves the net open or changes the upper masks.
+     - high
+     - Not changed. The limit is stated in the integration notes, and the metal-only trial picks the worst hold endpoint whose net lies on M4 or below. Keeping the untouched part of a changed net is open.
+     - metal-only trial (spare_trial); a fix on a port net is not tested
+   * - SP-3
+     - No spare flop was on clk_cfg. A fix in the register file that needs a state bit would have to move a spare's clock pin to the other tree by a leaf rewire.
+     - medium
+     - The groups within half a pitch of the clk_cfg registers put their flops on clk_cfg.
+     - scripts/check_spares.py counts the spare flops on each tree (4 on clk_cfg, 110 on clk_core in the placement check)
+   * - SP-4
+     - The checks take every spare as unused. A fix that puts a spare flop to work off the chains would still pass the scan flush, and check_spares fails any used spare.
+     - medium
+     - Not changed, because the released block uses none. The integration notes say that a used flop must be stitched into a chain, which lengthens it by one and inverts its parity.
+     - none; open for the first fix that uses a spare
+   * - SP-5
+     - The 1,026 spares count in the Vt mix and the cell count although they have no function (SLVT 27.9% with them, 28.4% without, at the base route).
+     - medium
+     - Kept: they are standard cells in the layout and the netlist. The plan says so, and the README gives the cell count with and without them.
+     - README figures of the release run
+   * - SP-6
+     - Two buffers per group, about 15 ps each at FF, cannot mend a hold shortfall of 20 ps across the 139 gradient pins.
+     - low
+     - The integration notes state that the spares mend a few endpoints, not an interface.
+     - none
+   * - SP-7
+     - The tree builder gives ten leaves to spare flops alone (38 of them), which toggle every cycle in the lane area where the working registers are gated.
+     - low
+     - Noted in the plan. The cost is within sign-off's workload power.
+     - sign-off power of the release run
+   * - SP-8
+     - The plan's core size (230.58 x 113.13 um) and macro places were those of an earlier outline, 0.54 um off the floorplan's.
+     - low
+     - The figures now follow the floorplan's log (FLW-0910, FLW-0911, FLW-0924).
+     - none

@@ -124,12 +124,19 @@ The block carries 57 groups of 18 spare cells in RVT, on a grid of about
 within 25 um. A group is named ``spare_gNN`` and holds two each of NAND2x1,
 NOR2x1, INVx1 and BUFx2, one each of AOI21x1, OAI21x1, AO21x1, OA21x2,
 XOR2x2 and XNOR2x2, and two SDFHx1 flops. Every input is tied low by one of
-the group's two TIELOx1 cells (``spare_gNN_tie_gates`` and
-``spare_gNN_tie_flops``, which are also the names of their nets), and every
-output is open. The flops' clock pins are on the clk_core tree, and the
-flops are on no scan chain. A fix in metal cuts the branch of the tie net to
-the inputs it uses and routes the new connections; the cells, the tie cells
-and every other wire stay as they are. The gates and tie cells are
+the group's two TIELOx1 cells (``spare_gNN_tie_gates`` on net
+``spare_gNN_low_gates``, ``spare_gNN_tie_flops`` on net
+``spare_gNN_low_flops``), and every output is open. The flops' clock pins
+are on the clk_cfg tree in the two groups beside the register file and on
+the clk_core tree elsewhere, and the flops are on no scan chain. A fix in
+metal cuts the branch of the tie net to the inputs it uses and routes the
+new connections, and the cells, the tie cells and every other wire stay as
+they are. The ECO route takes a changed net up whole, so a fix on a net
+with wires on M5 or above (most port nets among them) changes those layers
+too. A spare flop put to use is off the chains until a fix stitches it into
+one, which lengthens that chain by one and inverts its parity. Each group
+has two buffers, about 15 ps each at FF, so the spares can mend hold on a
+few endpoints, not on a whole interface. The gates and tie cells are
 dont_touch in the delivered database. wue_spares.csv lists the cells with
 their places. They appear in the netlist and the Liberty views like any
 other cell, with no timing arc to a port.

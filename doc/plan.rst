@@ -65,10 +65,10 @@ Floorplan
 
 The outline is 2:1 with the long edge north. The starting utilization of 54%
 is taken after the scan-flop swap and the taps, before any repair, so the
-floorplan stage computes it from the netlist that it reads: 8,289 um2 of
-standard cells with 6,951 scan flops, about 117 um2 of taps and 5,618 um2 of
-macros give a core of 230.58 x 113.13 um (26,085 um2, 53.8%) inside a die of
-234.90 x 117.45 um. The core inset of 2.16 um is a multiple of both the row
+floorplan stage computes it from the netlist that it reads: 8,221 um2 of
+standard cells with 6,952 scan flops, about 121 um2 of taps and 5,618 um2 of
+macros give a core of 230.04 x 112.86 um (25,962 um2, 53.8%) inside a die of
+234.36 x 117.18 um. The core inset of 2.16 um is a multiple of both the row
 height and the M4 pitch.
 
 The macros stand upright and flush with the south core edge in two groups
@@ -90,16 +90,16 @@ legal access to it.
      - x of lower left (um)
      - orientation
    * - weights and moments, even
-     - 93.852
+     - 93.312
      - MY
    * - weights and moments, odd
-     - 140.562
+     - 140.022
      - R0
    * - gradients, even
-     - 161.298
+     - 160.758
      - MY
    * - gradients, odd
-     - 210.978
+     - 210.438
      - R0
 
 Pins
@@ -334,7 +334,7 @@ centre. A regular grid does not follow the logic, so it serves a fix that
 is not yet known equally well everywhere.
 
 Each group holds the cells below, 18 in all, so the block carries 1,026
-spare cells, about 1.7% of its standard cells. The gates are those that
+spare cells, 1.7% of its standard cells besides taps and fill. The gates are those that
 the mode control, the register file and the ports use most (their NAND2,
 NOR2, INV, AO21 and OA21 at drive 1, and their XOR and XNOR at drive 2), and
 the flops are the scan flop that every register of the block uses.
@@ -363,14 +363,19 @@ the flops' D, SI and SE by the other, so a fix frees an input by cutting one
 branch of a tie net. Outputs are left open. The gates and tie cells are
 dont_touch, so that repair, resizing and buffer removal leave them alone.
 The flops are not, because the tree builder stops at a dont_touch sink
-(ODB-0370). Their clock pins are on the clk_core tree: a spare register
-used by a fix must be clocked with the skew of the registers around it, and
-a clock pin tied off would need a new clock wire from a leaf, which changes
-that leaf's load and skew. The 114 spare flops add under 2% to clk_core's
-sinks. They are kept out of the scan chains, since adding a register to a
+(ODB-0370). Their clock pins are on a clock tree: a spare register used
+by a fix must be clocked with the skew of the registers around it, and a
+clock pin tied off would need a new clock wire from a leaf, which changes
+that leaf's load and skew. The groups within half a pitch of the clk_cfg
+registers (two, beside the register file) take clk_cfg and the rest
+clk_core, so a fix in either domain has a flop at hand. The 114 spare flops
+add under 2% to the sinks. The builder gives some of them leaves of their
+own, which toggle every cycle, so they cost clock power beyond their
+count. They are kept out of the scan chains, since adding a register to a
 chain would move every chain's hops. The ECO's flavour swaps skip them by
 name, and leakage recovery only moves LVT and SLVT cells, so neither
-touches a spare. scripts/check_spares.py holds the placed block in CI and
+touches a spare. They are standard cells like any other and count in the
+Vt mix and the cell count. scripts/check_spares.py holds the placed block in CI and
 the handed-off block in the own checks to this plan (mix, flavour, ties,
 open outputs, clock, grid and reach), and writes the list of spare cells
 with their places among the hand-off views.

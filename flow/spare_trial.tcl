@@ -4,17 +4,49 @@ source $::env(FLOW_DIR)/eco_route.tcl
 load_routed_block $::env(WUE_START)
 set block [ord::get_db_block]
 
-# worst hold endpoint at the fast corner
-set path_end [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] 0]
-set endpoint [$path_end pin]
-set endpoint_name [get_full_name $endpoint]
-set slack_before [sta::time_sta_ui [$path_end slack]]
-puts [format "trial: worst hold at the fast corner %.1f ps at %s" $slack_before $endpoint_name]
-set sink [sta::sta_to_db_pin $endpoint]
-if {$sink eq "NULL"} {
-    utl::error FLW 980 "the worst hold endpoint $endpoint_name is not a cell pin"
+# endpoint
+# The worst hold endpoint at the fast corner whose net is driven by a cell
+# and wired on M4 or below, since the whole net is routed again and M5 and
+# above must keep their masks.
+proc top_level {net} {
+    set top 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set top [expr {max($top, [[$path_shape cget -layer] getRoutingLevel])}]
+        }
+    }
+    return $top
 }
-set net [$sink getNet]
+
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1] {
+    lappend ends [list [sta::time_sta_ui [$path_end slack]] $path_end]
+}
+set sink NULL
+foreach entry [lsort -real -index 0 $ends] {
+    set path_end [lindex $entry 1]
+    set pin [sta::sta_to_db_pin [$path_end pin]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getWire] eq "NULL"} {
+        continue
+    }
+    set net [$pin getNet]
+    set level [top_level $net]
+    set driven [expr {[llength [$net getBTerms]] == 0}]
+    puts [format "trial: %s at %.1f ps of hold, net %s up to level %d%s" [get_full_name [$path_end pin]] \
+        [sta::time_sta_ui [$path_end slack]] [$net getName] $level [expr {$driven ? "" : ", from a port"}]]
+    if {$driven && $level <= 4} {
+        set sink $pin
+        set endpoint_name [get_full_name [$path_end pin]]
+        break
+    }
+}
+if {$sink eq "NULL"} {
+    utl::error FLW 980 "no hold endpoint among the 50 worst has a net on M4 or below"
+}
 lassign [[$sink getInst] getLocation] sink_x sink_y
 
 # nearest free spare buffer
@@ -25,7 +57,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set input [$inst findITerm A]
-    if {![string match spare_g*_tie_gates [[$input getNet] getName]]} {
+    set tie [[$input getNet] getFirstOutput]
+    if {$tie eq "NULL" || ![string match spare_g*_tie_gates [[$tie getInst] getName]]} {
         continue
     }
     lassign [$inst getLocation] x y

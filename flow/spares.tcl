@@ -96,18 +96,38 @@ for {set column 0} {$column < $columns} {incr column} {
 # groups
 # Cells start in three rows around the point and the legalizer spreads them.
 # Gates and ties are dont_touch. Flops are not, because the tree builder
-# stops at a dont_touch sink (ODB-0370), and their clock pins join clk_core
-# so that the tree balances them like any other register.
-set clock_net [[$block findBTerm clk_core] getNet]
+# stops at a dont_touch sink (ODB-0370), and their clock pins join a clock
+# net so that the tree balances them like any other register. Groups within
+# half a pitch of the clk_cfg registers' area take clk_cfg, the rest
+# clk_core.
+set core_clock [[$block findBTerm clk_core] getNet]
+set cfg_clock [[$block findBTerm clk_cfg] getNet]
+set cfg_x0 1e30
+set cfg_y0 1e30
+set cfg_x1 -1e30
+set cfg_y1 -1e30
+foreach iterm [$cfg_clock getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        set cfg_x0 [expr {min($cfg_x0, $x / double($dbu) - $pitch_x / 2)}]
+        set cfg_y0 [expr {min($cfg_y0, $y / double($dbu) - $pitch_y / 2)}]
+        set cfg_x1 [expr {max($cfg_x1, $x / double($dbu) + $pitch_x / 2)}]
+        set cfg_y1 [expr {max($cfg_y1, $y / double($dbu) + $pitch_y / 2)}]
+    }
+}
 set row_height 0.27
 set group 0
 foreach point $points {
     lassign $point x y
     set prefix [format "spare_g%02d" $group]
+    set clock_net $core_clock
+    if {$x >= $cfg_x0 && $x <= $cfg_x1 && $y >= $cfg_y0 && $y <= $cfg_y1} {
+        set clock_net $cfg_clock
+    }
     set tie_nets {}
     foreach kind {gates flops} {
         set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${prefix}_tie_$kind]
-        set net [odb::dbNet_create $block ${prefix}_tie_$kind]
+        set net [odb::dbNet_create $block ${prefix}_low_$kind]
         [$tie findITerm L] connect $net
         dict set tie_nets $kind [list $tie $net]
     }

@@ -67,22 +67,23 @@ if not check(groups, f"{args.odb} holds no spare cells"):
 
 # mix, flavour and ties
 spares = [inst for members in groups.values() for inst in members]
-clock = block.findBTerm("clk_core").getNet()
+clocks = {block.findBTerm(name).getNet(): name for name in ("clk_core", "clk_cfg")}
+clocked = collections.Counter()
 
 
-def on_clock_tree(net, depth=0):
-    # the net reached backwards through buffers and inverters of the tree
+def clock_root(net, depth=0):
+    # the clock port reached backwards through buffers and inverters of the tree
     if net is None or depth > 30:
-        return False
-    if net == clock:
-        return True
+        return None
+    if net in clocks:
+        return clocks[net]
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             inst = iterm.getInst()
             if re.match(r"(BUF|INV|CKINV)", inst.getMaster().getName()):
                 source = next(pin for pin in inst.getITerms() if pin.isInputSignal())
-                return on_clock_tree(source.getNet(), depth + 1)
-    return False
+                return clock_root(source.getNet(), depth + 1)
+    return None
 
 
 for number, members in sorted(groups.items()):
@@ -102,7 +103,9 @@ for number, members in sorted(groups.items()):
             if mterm.getIoType() == "OUTPUT" and not is_tie:
                 check(net is None or len(net.getITerms()) + len(net.getBTerms()) == 1, f"{name}/{mterm.getName()} is not open")
             elif mterm.getSigType() == "CLOCK":
-                check(on_clock_tree(net), f"{name}/CLK is not on the clk_core tree")
+                root = clock_root(net)
+                clocked[root] += 1
+                check(root is not None, f"{name}/CLK is on no clock tree")
             elif mterm.getIoType() == "INPUT":
                 drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
                 check(len(drivers) == 1 and drivers[0].getName().startswith(f"spare_g{number:02d}_tie"),
@@ -141,7 +144,8 @@ if args.list:
             listing.write(f"{inst.getName()},{inst.getMaster().getName()},{x / dbu:.3f},{y / dbu:.3f},{inst.getOrient()}\n")
 
 print(f"spares: {len(groups)} groups, {len(spares)} cells, {share:.2f}% of {cells} standard cells, "
-      f"nearest neighbour at most {pitch:.1f} um, every one of {len(registers)} registers within {farthest:.1f} um of a group")
+      f"nearest neighbour at most {pitch:.1f} um, every one of {len(registers)} registers within {farthest:.1f} um of a group, "
+      f"flops on {', '.join(f'{root} {count}' for root, count in sorted(clocked.items(), key=str))}")
 for failure in failures:
     print(f"FAIL {failure}")
 sys.exit(1 if failures else 0)
