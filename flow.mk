@@ -76,15 +76,15 @@ recover:
 # metal-only trial on the recovered block, judged by
 # signoff/wue_spare_trial.toml and not released
 SPARE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/wue/spare_trial
-SPARE_TRIAL_ROUTE = -bottom_routing_layer M2 -top_routing_layer M4
+SPARE_TRIAL_LAYERS = M2-M4
 
 .PHONY: spare-trial
 
 spare-trial:
 	$(ORFS_ANY) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=6_0_spare_trial \
-		WUE_START=$(RECOVERED_RESULTS) WUE_ROUTE_ARGS='$(SPARE_TRIAL_ROUTE)'
+		WUE_START=$(RECOVERED_RESULTS) WUE_ROUTE_LAYERS=$(SPARE_TRIAL_LAYERS)
 	$(ORFS_ANY) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_spare_trial_clean \
-		WUE_START=$(SPARE_TRIAL_RESULTS) WUE_ROUTE_ARGS='$(SPARE_TRIAL_ROUTE)'
+		WUE_START=$(SPARE_TRIAL_RESULTS) WUE_ROUTE_LAYERS=$(SPARE_TRIAL_LAYERS)
 	$(ORFS_ANY) FLOW_VARIANT=spare_trial do-6_report do-gds
 	cp $(SPARE_TRIAL_RESULTS)/6_1_fill.sdc $(SPARE_TRIAL_RESULTS)/6_final.sdc
 	openroad -no_init -no_splash -exit -python scripts/compare_wires.py \

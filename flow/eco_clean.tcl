@@ -21,8 +21,10 @@ if {[llength $nets] == 0} {
     exit
 }
 
-set route_args [expr {[info exists ::env(WUE_ROUTE_ARGS)] ? $::env(WUE_ROUTE_ARGS) : ""}]
-set left [clear_route_markers $nets $::env(REPORTS_DIR)/eco_clean {*}$route_args]
+if {[info exists ::env(WUE_ROUTE_LAYERS)]} {
+    set_routing_layers -signal $::env(WUE_ROUTE_LAYERS)
+}
+set left [clear_route_markers $nets $::env(REPORTS_DIR)/eco_clean]
 if {$left > 0} {
     utl::error FLW 972 "$left markers are left on the routed nets"
 }

@@ -152,6 +152,9 @@ proc route_markers {nets report} {
     write_db $report.odb
     set script [open $report.tcl w]
     puts $script "read_db $report.odb"
+    # a fix kept to low layers stores them in the block, and the checker
+    # then stops on nets with wires above them (DRT-0415)
+    puts $script {[ord::get_db_block] setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]}
     set index 0
     foreach box $boxes {
         puts $script "drt::check_drc -box {$box} -output_file $report.$index -marker_name check_$index"

@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/eco_route.tcl
 load_routed_block $::env(WUE_START)
 set block [ord::get_db_block]
 
+# the endpoints as sign-off sees them, without the flow's extra hold margin
+# on the macro clock pins
+set_clock_uncertainty -hold 8 [get_pins */u_macro/clk]
+
 # endpoint
 # The worst hold endpoint at the fast corner whose net is driven by a cell
 # and wired on M4 or below, since the whole net is routed again and M5 and
@@ -80,7 +84,7 @@ puts [format "trial: %s (%s), %.1f um from %s" [$spare getName] [[$spare getMast
 # to the hold path. Its input leaves the group's tie net, which is routed
 # again as well. The new wires stay on M2 to M4, so that M5 and above keep
 # their masks.
-set_routing_layers -signal M2-M4
+set_routing_layers -signal $::env(WUE_ROUTE_LAYERS)
 global_route -start_incremental
 set tie_net [[$spare findITerm A] getNet]
 set new_net [odb::dbNet_create $block trial_hold_net]
@@ -99,7 +103,7 @@ foreach changed_net $changed {
 }
 global_route -end_incremental
 
-set markers [route_changed_nets $changed $::env(REPORTS_DIR)/trial_route_drc.rpt {*}$::env(WUE_ROUTE_ARGS)]
+set markers [route_changed_nets $changed $::env(REPORTS_DIR)/trial_route_drc.rpt]
 set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
 foreach changed_net $changed {
     puts $stream [$changed_net getName]

@@ -109,7 +109,7 @@ def main():
     rerouted = [name for name in differing if name in changed]
     unrouted = sorted(name for name, wire in eco_wires.items() if not wire and base_wires.get(name))
 
-    print(f"compare_wires: {len(eco_wires)} signal nets, {len(changed)} on new, removed, moved or resized cells")
+    print(f"compare_wires: {len(eco_wires)} signal nets, {len(changed)} on new, removed, moved or resized cells or with other pins")
     print(f"compare_wires: {len(rerouted)} of them rerouted")
     if args.list:
         for name in rerouted:
