@@ -10,10 +10,9 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run release_9 come from the
-recovered block that passed sign-off with the release bars (see the README).
-Its netlist and Liberty views equal release_8's byte for byte, and its GDS
-differs only in the dates of its records.
+because each is built from it. The views of run release_10 (release 1.4)
+come from the recovered block that passed sign-off with the release bars
+(see the README).
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +93,9 @@ asynchronous pins, sampled by synchronizers in each clock domain, and must be
 held for at least 32 ns.
 
 The block is timed alone, with a BUFx4 driving each input pin and clk_core
-entering at its pin. Inside it, hold at FF is 10.3 ps at the worst on the
-delivered (recovered) block in run release_8, and 24.1 ps or more at any SRAM
-input. Outside the SRAM inputs that is 5 ps of repair margin on top of the
+entering at its pin. Inside it, hold at FF is 8.1 ps at the worst on the
+delivered (recovered) block in run release_10, and 22.4 ps or more at any
+SRAM input. Outside the SRAM inputs that is 5 ps of repair margin on top of the
 8 ps of hold uncertainty (doc/plan.rst, Hold margin). A chip that times the
 block flat, with its own clock driver and its own parasitics at the pins,
 should check that this margin still holds there: the block's own figures

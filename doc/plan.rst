@@ -334,10 +334,10 @@ centre. A regular grid does not follow the logic, so it serves a fix that
 is not yet known equally well everywhere.
 
 Each group holds the cells below, 18 in all, so the block carries 1,026
-spare cells, 1.7% of its standard cells besides taps and fill. The gates are those that
-the mode control, the register file and the ports use most (their NAND2,
-NOR2, INV, AO21 and OA21 at drive 1, and their XOR and XNOR at drive 2), and
-the flops are the scan flop that every register of the block uses.
+spare cells, 1.7% of its standard cells besides taps and fill. The gates are
+those that the mode control, the register file and the ports use most (their
+NAND2, NOR2, INV, AO21 and OA21 at drive 1, and their XOR and XNOR at drive
+2), and the flops are the scan flop that every register of the block uses.
 
 .. list-table::
    :header-rows: 1
@@ -355,30 +355,30 @@ the flops are the scan flop that every register of the block uses.
    * - TIELOx1
      - 2
 
-Every spare cell is RVT, because spares spend their life idle and RVT
-leaks least of the three flavours the block uses. A flavour cannot change
-in metal, and the control logic that a fix would touch has slack at RVT.
-Every input is tied low, the gates' inputs by one tie cell of the group and
-the flops' D, SI and SE by the other, so a fix frees an input by cutting one
+Every spare cell is RVT, because spares spend their life idle and RVT leaks
+least of the three flavours the block uses. A flavour cannot change in
+metal, and the control logic that a fix would touch has slack at RVT. Every
+input is tied low, the gates' inputs by one tie cell of the group and the
+flops' D, SI and SE by the other, so a fix frees an input by cutting one
 branch of a tie net. Outputs are left open. The gates and tie cells are
 dont_touch, so that repair, resizing and buffer removal leave them alone.
 The flops are not, because the tree builder stops at a dont_touch sink
-(ODB-0370). Their clock pins are on a clock tree: a spare register used
-by a fix must be clocked with the skew of the registers around it, and a
-clock pin tied off would need a new clock wire from a leaf, which changes
-that leaf's load and skew. The groups within half a pitch of the clk_cfg
+(ODB-0370). Their clock pins are on a clock tree: a spare register used by a
+fix must be clocked with the skew of the registers around it, and a clock
+pin tied off would need a new clock wire from a leaf, which changes that
+leaf's load and skew. The groups within half a pitch of the clk_cfg
 registers (two, beside the register file) take clk_cfg and the rest
 clk_core, so a fix in either domain has a flop at hand. The 114 spare flops
 add under 2% to the sinks. The builder gives some of them leaves of their
-own, which toggle every cycle, so they cost clock power beyond their
-count. They are kept out of the scan chains, since adding a register to a
-chain would move every chain's hops. The ECO's flavour swaps skip them by
-name, and leakage recovery only moves LVT and SLVT cells, so neither
-touches a spare. They are standard cells like any other and count in the
-Vt mix and the cell count. scripts/check_spares.py holds the placed block in CI and
-the handed-off block in the own checks to this plan (mix, flavour, ties,
-open outputs, clock, grid and reach), and writes the list of spare cells
-with their places among the hand-off views.
+own, which toggle every cycle, so they cost clock power beyond their count.
+They are kept out of the scan chains, since adding a register to a chain
+would move every chain's hops. The ECO's flavour swaps skip them by name,
+and leakage recovery only moves LVT and SLVT cells, so neither touches a
+spare. They are standard cells like any other and count in the Vt mix and
+the cell count. scripts/check_spares.py holds the placed block in CI and the
+handed-off block in the own checks to this plan (mix, flavour, ties, open
+outputs, clock, grid and reach), and writes the list of spare cells with
+their places among the hand-off views.
 
 Units
 -----

@@ -61,6 +61,19 @@ for inst in block.getInsts():
         unit = inst.getName().split("/")[0]
         fill(inst.getBBox(), colours.get(unit, other))
 
+# spare groups as black frames
+groups = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_g"):
+        box = inst.getBBox()
+        group = name.split("_")[1]
+        x0, y0, x1, y1 = groups.get(group, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        groups[group] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+margin = int(1 / scale)
+for x0, y0, x1, y1 in groups.values():
+    fill(odb.Rect(x0 - margin, y0 - margin, x1 + margin, y1 + margin), (0, 0, 0), outline=True)
+
 fill(block.getCoreArea(), (0, 0, 0), outline=True)
 fill(die, (0, 0, 0), outline=True)
 # pins as ticks a few pixels long, so that they show at this scale

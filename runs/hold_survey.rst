@@ -11,20 +11,24 @@ tree and global route stages. The same survey on the databases of release
 
 The tables are made by scripts/hold_survey.tcl and scripts/hold_survey.py,
 which ``make hold-survey SURVEY_FLOW=<flow folder>`` runs on the folder's
-base variant. Each database is read in an openroad session of its own at
-the fast corner alone, with propagated clocks and the constraints that the
-flow wrote for its stage: 4_1_cts.odb with 4_cts.sdc and placement
-parasitics (clock wires at M5, as the tree stage estimates them), and the
-routed 6_final.odb with 6_final.sdc and its extracted 6_final.spef. The
-flow's constraints carry the SRAM inputs' extra hold margin as uncertainty
-on the macro clock pins, with a value that differs between the stages, so
-the survey gives those pins the clock's own 8 ps in both sessions. The
-worst hold path of each endpoint gives its class and slack, and each hold
-buffer (an instance named ``holdN``) is traced forward to the endpoints that
-it feeds. The tables go to build/survey/hold/hold_survey.rst together with
-the RSZ-0046 and RSZ-0032 lines of the tree and global route logs. The
-target fails when a database, SPEF, constraint file or one of those log
-lines is missing, or when a line of the sessions' output cannot be read.
+base variant. Each database is read in an openroad session of its own at the
+fast corner alone, with propagated clocks and the constraints that the flow
+wrote for its stage: 4_1_cts.odb with 4_cts.sdc and placement parasitics
+(clock wires at M5, as the tree stage estimates them), and the routed
+6_final.odb with 6_final.sdc and its extracted 6_final.spef. The flow's
+constraints carry the SRAM inputs' extra hold margin as uncertainty on the
+macro clock pins, with a value that differs between the stages, so the
+survey gives those pins the clock's own 8 ps in both sessions. The worst
+hold path of each endpoint gives its class and slack, and each hold buffer
+(an instance named ``holdN``) is traced forward to the endpoints that it
+feeds. The tables go to build/survey/hold/hold_survey.rst together with the
+RSZ-0046 and RSZ-0032 lines of the tree and global route logs. The target
+fails when a database, SPEF, constraint file or one of those log lines is
+missing, or when a line of the sessions' output cannot be read. Given a flow
+folder that does not exist, it stopped with "hold survey: cannot read
+.../base/4_1_cts.odb", and ``make worst-paths`` given a folder with the
+database but no SPEF stopped with "worst paths: cannot read
+.../6_final.spef".
 
 Release 1.2's tables were made before that script was committed, by an
 OpenSTA script of the same method that was never kept, on the databases of

@@ -43,3 +43,6 @@ release_9,61c4f62,sign-off of the closed block (one make signoff from a clean ch
 release_9 recovered,61c4f62,sign-off of the recovered block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.3),0.0101,0.0,0.0103,0,0,8374
 eco_route_2,77613f2 with the ECO route of the working tree,ECO route of 18 nets (routing and drc fail on 2 M3 corner-spacing markers),0.0123,0.0,0.0100,,2,
 eco_route_3,77613f2 with the ECO route of the working tree,ECO route of 18 nets and clean-up of 2 corner-spacing markers around obstructions (routing passes),,,,,0,
+release_10,2474bff,sign-off of the closed block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.4),0.0128,0.0,0.0048,0,0,8483
+release_10 recovered,2474bff,sign-off of the recovered block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.4),0.0100,0.0,0.0081,0,0,8483
+spare_trial_1,121c0cb,metal-only trial on release_10's recovered block (one spare buffer; 3 nets on M2 to M4; SIGNOFF PASS with --record),0.0100,0.0,0.0081,0,0,8483

@@ -29,3 +29,18 @@ wue_recovered,setup_slack_ns,0.010009
 wue_recovered,synth_cells,62314
 wue_recovered,timed_endpoints,29338
 wue_recovered,wire_length_um,340996
+wue_spare_trial,bench_accumulate_mparams_per_s,3401.4
+wue_spare_trial,bench_update_mparams_per_s,3401.4
+wue_spare_trial,cell_area_um2,8483.17
+wue_spare_trial,core_area_um2,25962.3
+wue_spare_trial,die_area_um2,27462.3
+wue_spare_trial,excepted_endpoints,713
+wue_spare_trial,exceptions,10
+wue_spare_trial,hold_slack_ns,0.0081
+wue_spare_trial,max_delays_ns,1.176
+wue_spare_trial,period_ns,1.176
+wue_spare_trial,power_mw,60.7252
+wue_spare_trial,setup_slack_ns,0.010009
+wue_spare_trial,synth_cells,62314
+wue_spare_trial,timed_endpoints,29338
+wue_spare_trial,wire_length_um,341008
