@@ -46,3 +46,4 @@ eco_route_3,77613f2 with the ECO route of the working tree,ECO route of 18 nets 
 release_10,2474bff,sign-off of the closed block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.4),0.0128,0.0,0.0048,0,0,8483
 release_10 recovered,2474bff,sign-off of the recovered block (one make signoff from a clean checkout exited 0; --record on its databases; release 1.4),0.0100,0.0,0.0081,0,0,8483
 spare_trial_1,121c0cb,metal-only trial on release_10's recovered block (one spare buffer; 3 nets on M2 to M4; SIGNOFF PASS with --record),0.0100,0.0,0.0081,0,0,8483
+eco_route_4,77613f2 with the ECO route of the working tree,incremental route of the whole block on release 1.3's ECO change (stopped in the third pass with DRT-1231 on an untouched pin; 637 and 609 markers),,,,,637,

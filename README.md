@@ -137,9 +137,11 @@ Known and not fixed:
 - The checks take every spare cell as unused. A fix that puts a spare to
   work must update the spare check and stitch a used flop into a chain
   (design review SP-4).
-- Why the whole-block incremental route of run eco_route_1 found pins
-  without an access point (DRT-1231) was not found, since that route was
-  not repeated. The ECO no longer routes that way.
+- The whole-block incremental route of run eco_route_1 was repeated on
+  release 1.3's ECO change (run eco_route_4) and stopped again in its third
+  pass with DRT-1231, on an untouched pin that keeps its access point in the
+  database. What the router's worker lacks there was not found. The ECO no
+  longer routes that way.
 - Setup at SS has 12.8 ps on the closed block and 10.0 ps on the recovered
   one (the margin that recovery keeps).
 - SRAM timing comes from the macros' typical view alone, with a derate, and
