@@ -12,9 +12,9 @@ What happened
 -------------
 
 The router took every net as its own, as in eco_route_1, and routed the
-whole block again from its guides. Its markers lay at the same count as in
-eco_route_1 (627, then 603), and in the third pass it stopped on a pin of a
-cell that the ECO had not touched::
+whole block again from its guides. Its markers came close to eco_route_1's
+(637 and 609 against 627 and 603), and in the third pass it stopped on a
+pin of a cell that the ECO had not touched::
 
    incremental: 18 signal nets without wires, 18043 stored access points
    Number of nets:           63255
