@@ -36,13 +36,14 @@ release_9) stays buildable from its commit with `make signoff`, and so do
 figures are the sign-off command's, with `--release`. SRAM timing rests on
 the macros' typical view and is an estimate. Commits after 2474bff change the
 metal-only trial's target and scripts (which `make signoff` does not run,
-and which the ECO uses only when it routes), the layout picture, documents,
-run records and the record file.
+and which the ECO uses only when it routes), one message of
+scripts/compare_wires.py, the layout picture, documents, run records and
+the record file.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_10 |
-| clk_core at SS, setup | 1.176 ns (850 MHz); issue target +12 / +10 ps | +0.013 / +0.010 ns | release_10 |
+| clk_core at SS, setup | 1.176 ns (850 MHz), and +12 / +10 ps kept for release 1.4 | +0.013 / +0.010 ns | release_10 |
 | hold at SS, TT, FF | 0 ns | +0.005 / +0.008 ns worst; SRAM inputs 20.5 / 22.4 ps at FF, the least of any corner | release_10 |
 | routed hold margin outside the SRAM inputs | 5 ps | **missed on the closed block**: 4.81, 4.87 and 4.99 ps at three port paths; recovered block 8.1 ps | release_10 |
 | shift mode (100 MHz) | setup and hold met | +3.66 / +3.61 ns setup, hold as in func | release_10 |
