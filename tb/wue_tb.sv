@@ -712,6 +712,11 @@ module wue_tb;
     weight_taken = weight_req_valid && weight_req_ready;
     drain_taken = drain_valid && drain_ready;
     if (core_judge) begin
+      // no transfer at the edge at which the core reset takes effect, the third after the pin falls
+      if (core_pin_low && core_edge >= core_fall_edge + 3 &&
+          (grad_ready || fill_ready || weight_req_ready || drain_valid || weight_rsp_valid))
+        fail($sformatf("core port active %0d edges after rst_core_n fell (grad_ready %0d fill_ready %0d weight_req_ready %0d drain_valid %0d weight_rsp_valid %0d)",
+                       core_edge - core_fall_edge, grad_ready, fill_ready, weight_req_ready, drain_valid, weight_rsp_valid));
       if (core_quiet(now) && (grad_ready || fill_ready || weight_req_ready || drain_valid || weight_rsp_valid))
         fail($sformatf("core port active in reset (grad_ready %0d fill_ready %0d weight_req_ready %0d drain_valid %0d weight_rsp_valid %0d)",
                        grad_ready, fill_ready, weight_req_ready, drain_valid, weight_rsp_valid));
