@@ -150,7 +150,7 @@ so that a row written in the first cycle of a core reset is still counted.
      - a request is taken up and its mode not yet entered, register
    * - accumulate_enable, fill_enable, weight_enable
      - out
-     - decoded from mode and pending. weight_enable is 1 while rst is 1, so each port registers its enable into ready and clears ready with its own rst.
+     - decoded from mode and pending. weight_enable is 1 while rst is 1, so each port registers its enable, clears that register with its own rst and drives ready from it gated with rst.
    * - update_start, drain_start
      - out
      - one-cycle pulses from registers

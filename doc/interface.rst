@@ -423,9 +423,10 @@ are cleared together.
 
 While the core is in reset, grad_ready, fill_ready, weight_req_ready and
 drain_valid are 0 and weight_rsp_valid is 0. Partials accepted but not yet
-written when the core reset takes effect are lost. A fill beat is lost only if
-it is accepted at the edge at which the reset takes effect, so every beat
-accepted up to the second edge after rst_core_n falls is written. A core reset
+written when the core reset takes effect are lost. These outputs are 0 from
+the edge at which the core reset takes effect, the third clk_core edge after
+rst_core_n falls, so no transfer happens there, and every fill beat accepted
+before that edge is written. A core reset
 in an update pass stops it after the last row whose write had started, and no
 row is partly updated. A core reset in a drain pass stops it, and next_row then
 gives the number of rows taken. A core reset while a MODE request is

@@ -391,7 +391,7 @@ Units
    * - wue
      - top: bank multiplexers, slot phase, reset distribution
    * - wue_gradient_port
-     - two-entry skid buffer on the gradient port, registered grad_ready
+     - two-entry skid buffer on the gradient port, registered grad_ready gated with the reset
    * - wue_accumulate
      - issue stage, forward sources, bank slots, four FP32 adder slices
    * - wue_fp32_add

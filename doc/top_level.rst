@@ -175,9 +175,12 @@ only client of its banks in its modes.
 Port units
 ~~~~~~~~~~
 
-Every port's ready is its enable from ``wue_mode_control`` registered, and is
-0 in reset. Ready therefore falls one edge after the enable does, and one
-more transfer can be accepted at that edge. Each port's busy covers that edge,
+Every port's ready is its enable from ``wue_mode_control`` registered and
+gated with rst. The register clears only at the edge at which the reset takes
+effect, so the gate keeps ready at 0 for that edge too. drain_valid and
+weight_rsp_valid are gated with rst in the same way, and each unit uses the
+gated value inside. Outside reset, ready falls one edge after the enable does,
+and one more transfer can be accepted at that edge. Each port's busy covers that edge,
 because mode control samples busy from the edge after it on.
 
 .. list-table::
@@ -227,8 +230,8 @@ one request is taken in every cycle.
 **Drain port.** After drain_start the port reads rows 0 to 511 in order from
 the weight and moment pairs and writes each row's two words into a buffer of
 three entries, straight from the macro outputs in the cycle after the read.
-drain_valid and drain_row are registers, and drain_data is the buffer entry at
-the read pointer. A transfer advances the read pointer, the row and the credit
+drain_row is a register, drain_valid a register gated with rst, and drain_data
+is the buffer entry at the read pointer. A transfer advances the read pointer, the row and the credit
 count. A row is read at edge ``e`` only if the rows already read and not yet
 taken fill fewer than three entries. Row ``r`` read at ``e`` is in the buffer
 at ``e + 1`` and can be taken at ``e + 2``, which frees its entry for a read at

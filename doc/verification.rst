@@ -72,7 +72,7 @@ The following checks are active in every run.
    * - change from fill
      - when fill_ready falls without a core reset and the request is idle or accumulate, weight_req_ready is 0 until L + 3 and 1 at L + 3, or 0 until L + 4 and 1 at L + 4 when a beat was taken at L, the last edge with fill_ready = 1
    * - reset
-     - grad_ready, fill_ready, weight_req_ready, drain_valid and weight_rsp_valid 0 from four cycles after rst_core_n falls until two cycles after it rises, and cfg_ack 0 over the same window of rst_cfg_n in clk_cfg cycles
+     - grad_ready, fill_ready, weight_req_ready, drain_valid and weight_rsp_valid 0 at every clk_core edge from the third after rst_core_n falls while the pin is low, and 0 from four cycles after it falls until two cycles after it rises. cfg_ack is 0 over the second window of rst_cfg_n in clk_cfg cycles.
 
 Resets in traffic
 -----------------
@@ -80,10 +80,11 @@ Resets in traffic
 A gradient beat is written within 8 cycles of its acceptance and a reset takes
 effect two to three cycles after its pin changes. A gradient beat accepted at
 least 7 edges before rst_core_n falls must therefore reach its bank. A fill
-beat is written at the edge after its acceptance, so every fill beat accepted
-up to the second edge after the pin falls must reach its banks. A later beat
-may be lost, and the testbench then keeps both possible states of
-its row and accepts whichever is drained or read. Traffic near a reset uses
+beat is written at the edge after its acceptance, and no beat is accepted
+from the third edge after the pin falls, so every accepted fill beat must
+reach its banks. A later gradient beat may be lost, and the testbench then
+keeps both possible states of its row and accepts whichever is drained or
+read. Traffic near a reset uses
 distinct rows, so that each row has at most two possible states. A weight
 response due more than two cycles after the pin falls may be missing. After
 a core reset in an update pass, next_row gives the split: rows below it must

@@ -31,8 +31,12 @@ module wue_drain_port (
   logic [1:0]   read_pointer;
   logic [1:0]   stored;
   logic [1:0]   stored_next;
+  logic         valid;
   logic         take;
 
+  // valid clears only at the edge at which the reset takes effect, so it is
+  // gated with rst to keep a beat from being taken at that edge
+  assign drain_valid = valid & ~rst;
   assign take = drain_valid & drain_ready;
 
   // pass state
@@ -93,7 +97,7 @@ module wue_drain_port (
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       stored <= 2'd0;
-      drain_valid <= 1'b0;
+      valid <= 1'b0;
     end else begin
       if (read_valid) begin
         write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
@@ -102,7 +106,7 @@ module wue_drain_port (
         read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
       stored <= stored_next;
-      drain_valid <= stored_next != 2'd0;
+      valid <= stored_next != 2'd0;
     end
   end
 
@@ -117,8 +121,6 @@ module wue_drain_port (
     end
   end
 
-  // no reset here: a beat taken at the edge that starts the core reset still
-  // counts in next_row
   always_ff @(posedge clk) begin
     row_done <= take;
   end

@@ -13,6 +13,7 @@ module wue_fill_port (
   output logic [63:0]  moment_wdata
 );
 
+  logic         ready;
   logic         beat_valid;
   logic [8:0]   beat_row;
   logic [127:0] beat_data;
@@ -20,13 +21,17 @@ module wue_fill_port (
   // port registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_ready <= 1'b0;
+      ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      fill_ready <= enable;
+      ready <= enable;
       beat_valid <= fill_valid & fill_ready;
     end
   end
+
+  // the register clears only at the edge at which the reset takes effect,
+  // so ready is gated with rst to refuse a beat at that edge
+  assign fill_ready = ready & ~rst;
 
   always_ff @(posedge clk) begin
     beat_row <= fill_row;

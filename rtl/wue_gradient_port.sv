@@ -18,8 +18,12 @@ module wue_gradient_port (
   logic [127:0] entry_data [2];
   logic         read_pointer;
   logic         write_pointer;
+  logic         ready;
   logic         accept;
 
+  // ready clears only at the edge at which the reset takes effect, so it is
+  // gated with rst to refuse a partial at that edge
+  assign grad_ready = ready & ~rst;
   assign accept = grad_valid & grad_ready;
   assign head_data = entry_data[read_pointer];
 
@@ -85,9 +89,9 @@ module wue_gradient_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grad_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      grad_ready <= ready_next;
+      ready <= ready_next;
     end
   end
 

@@ -14,6 +14,8 @@ module wue_weight_port (
   input  logic [63:0] bank_rdata_q_odd
 );
 
+  logic       ready;
+  logic       response_valid;
   logic       request_valid;
   logic [8:0] request_row;
   logic       read_valid;
@@ -25,13 +27,18 @@ module wue_weight_port (
   // ready and request register
   always_ff @(posedge clk) begin
     if (rst) begin
-      weight_req_ready <= 1'b0;
+      ready <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      weight_req_ready <= enable;
+      ready <= enable;
       request_valid <= weight_req_valid & weight_req_ready;
     end
   end
+
+  // both registers clear only at the edge at which the reset takes effect,
+  // so they are gated with rst to keep that edge free of transfers
+  assign weight_req_ready = ready & ~rst;
+  assign weight_rsp_valid = response_valid & ~rst;
 
   always_ff @(posedge clk) begin
     request_row <= weight_req_row;
@@ -47,11 +54,11 @@ module wue_weight_port (
     if (rst) begin
       read_valid <= 1'b0;
       capture_valid <= 1'b0;
-      weight_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     end else begin
       read_valid <= request_valid;
       capture_valid <= read_valid;
-      weight_rsp_valid <= capture_valid;
+      response_valid <= capture_valid;
     end
   end
 
