@@ -76,8 +76,8 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
-# The rule of double width and spacing is put on the tree after repair, so
-# the builder applies none.
+# The trunk rule of double spacing at minimum width is put on the tree after
+# repair, so the builder applies none.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
