@@ -1,13 +1,23 @@
 # Loads a routed and filled block of an earlier stage with both corners'
 # libraries, its constraints and its extracted parasitics at each corner.
+# The written SDC keeps the register that port delays count from as it was
+# chosen at clock tree synthesis, while sign-off chooses the register
+# nearest the mean arrival on the routed tree. The constraints are read
+# again on the routed parasitics for that reason, and the parasitics once
+# more after them, since a load set after read_spef is timed wrongly until
+# the SPEF is read again.
 proc load_routed_block {results} {
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $results/6_final.odb
-    read_sdc $results/6_final.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/6_final.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(WUE_SDC)
+    set_propagated_clock [all_clocks]
     set_clock_uncertainty -setup 35 [get_pins */u_macro/clk]
     set_clock_uncertainty -hold [expr {8 + 20 - $::env(WUE_HOLD_MARGIN)}] [get_pins */u_macro/clk]
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
         read_spef -corner $corner $results/6_final.spef
     }
