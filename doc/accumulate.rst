@@ -119,11 +119,11 @@ edge can itself issue within the bound, whatever its row, so the second entry
 of the skid buffer is used only in that case. While enable is 1, grad_ready is
 never 0 for more than three cycles in a row.
 
-When beats are taken at three consecutive edges, each of the other bank from
-the one before and of a different row from the one two edges before,
-grad_ready is 1 for the next edge. A stream held at grad_valid = 1 that keeps
-this pattern therefore transfers one beat per cycle from its third beat on,
-at either phase of the slot counter. Two beats are not enough. Row 0 accepted
+When beats are taken at three consecutive edges, the second and third each of
+the other bank from the beat before it and of a different row from any beat
+taken two edges before it, grad_ready is 1 for the next edge. A stream held
+at grad_valid = 1 that keeps this pattern therefore transfers one beat per
+cycle from its third beat on, at either phase of the slot counter. Two beats are not enough. Row 0 accepted
 at edge 0, an idle edge, then row 1 at 2 and row 0 at 3 gives grad_ready 0 for
 edge 4, because row 0 issued at 2 after waiting for its read edge.
 

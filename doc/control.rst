@@ -214,7 +214,9 @@ after a cfg reset.
 A qualified word is sampled at least two destination edges after its
 qualifier changed. The word paths need a maximum delay of one destination
 period (1.176 ns into clk_core, 4.0 ns into clk_cfg), and so do the paths
-into the first synchronizer stages.
+into the first synchronizer stages. The constraints bound both directions to
+1.176 ns, and the latency figures of the interface hold for any path delay up
+to that bound.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -316,12 +318,9 @@ names the case below that covers it.
 Latency figures
 ~~~~~~~~~~~~~~~
 
-From the edge that accepts a MODE write to the edge that clears busy, a
-request for idle, accumulate or fill, or for the current mode, takes 10 to 12
-clk_cfg cycles when no transfer is in flight. Update and drain take the same
-plus their pass. These figures come from a unit simulation of the two units
-with behavioural ports and passes, at random clock phases. Most of the time is
-spent in the two trips of the status word.
+Most of the time from the edge that accepts a MODE write to the edge that
+clears busy is spent in the two trips of the status word. Update and drain
+take the time of a change plus their pass. The interface gives the figures.
 
 Cases for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,8 @@ Conventions
 -----------
 
 All ports except the register port are synchronous to ``clk_core``. The
-register port is synchronous to ``clk_cfg``. Edges are rising edges. A
+register port is synchronous to ``clk_cfg``. Each clock is within 2% of its
+period, at any phase to the other. Edges are rising edges. A
 *transfer* on a valid/ready interface happens at an edge where both valid and
 ready are 1. Edge numbers in this document count ``clk_core`` edges.
 
@@ -202,12 +203,13 @@ has been written, every accepted weight request has been answered, and an
 update or drain pass has completed. From the cycle in which the core takes up a
 request until the new mode is entered, grad_ready, fill_ready and
 weight_req_ready are 0, so a port that offers data in every cycle cannot hold
-off the change. A request for the mode that is already current completes at
-once and changes nothing.
+off the change. A request for the mode that is already current changes
+nothing.
 
 A change out of fill mode is timed from edge ``L``, the last edge at which
 fill_ready is 1. A beat accepted at ``L`` is written before the new mode is
-entered and delays the change by one cycle. For a change to idle or
+entered and delays the change by one cycle, or by two for a change to update,
+whose pass starts in a fixed slot phase. For a change to idle or
 accumulate, the first edge after ``L`` with weight_req_ready = 1 is given in
 `Latency figures`_.
 
@@ -220,12 +222,13 @@ row are added in the order in which they were accepted, each to the sum of all
 earlier ones. A partial for a row may be sent at any distance after an earlier
 one for the same row, including the next cycle, and the result is the same.
 
-grad_ready is a registered output. It is 0 outside accumulate mode, while a
-mode change is pending, while the core is in reset and in the first cycle after
-accumulate mode is entered. It may also be 0 for up to three cycles in a row to
+grad_ready comes from a register, gated with the core reset. It is 0 outside
+accumulate mode, while a mode change is pending, while the core is in reset
+and in the first cycle after accumulate mode is entered. It may also be 0 for up to three cycles in a row to
 keep the pipeline within its latency bound. Once partials have been taken at
-three consecutive edges, each of the other bank from the one before and of a
-different row from the one two edges before, grad_ready is 1 for the next edge.
+three consecutive edges, the second and third each of the other bank from the
+partial before it and of a different row from any partial taken two edges
+before it, grad_ready is 1 for the next edge.
 A stream that keeps this pattern with grad_valid held at 1 therefore transfers
 one partial in every cycle from its third partial on. grad_valid may be dropped
 at any time, and grad_row and grad_data are read only at a transfer.
@@ -365,7 +368,7 @@ Other offsets read as 0 and ignore writes. Unused bits of MODE read as 0.
      - the core is in reset as seen from clk_cfg, or its first status word since that reset has not yet arrived
    * - [24:16]
      - next_row
-     - the next row that an update or drain pass will take; after an interrupted pass, the first row not written
+     - the rows, modulo 512, that the current or last update or drain pass has written or handed over
    * - others
      - 0
      -
@@ -385,21 +388,24 @@ current once core_reset reads 0.
 
 A write to MODE, SEED, STEP, BETA or LR while busy is 1 is refused: the
 register keeps its old value and refused is set. A MODE write with a code above
-4 is refused the same way, and so is a MODE write while core_reset is 1.
+4 is refused the same way, and so is a MODE write while core_reset is 1. A
+write that completes at the edge at which busy falls is refused.
 
 next_row is set to 0 when an update or drain pass starts, and is undefined
 from power-up until the first pass. It advances by one for each row that an
 update pass writes or that a drain pass hands over, and wraps to 0 after row
 511. A core reset does not change it, so after a pass stopped by a core reset
-it holds the first row that the pass did not finish.
+it gives the rows that the pass finished, and 0 if it finished all 512. A core
+reset that ends a request before its pass has written or taken a row leaves
+next_row at its old value or 0.
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any time. Each
-is sampled by a two-stage synchronizer in each clock domain, so it takes
-effect two to three cycles after the pin changes. Flops have synchronous resets
-or none.
+is sampled by a two-stage synchronizer in each clock domain. The logic is
+reset at every edge of its clock from the third after the pin falls to the
+second after it rises. Flops have synchronous resets or none.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +510,15 @@ Latency figures
      - at most 8 cycles
    * - UPDATE_OVERHEAD
      - 20 cycles
-   * - MODE write accepted to busy falling, for idle, accumulate and fill with no transfer in flight, or from fill mode with fill beats offered
+   * - MODE write accepted to busy falling, for a change to idle, accumulate or fill with no transfer in flight, or from fill mode with fill beats offered
      - 9 to 12 cycles of clk_cfg
+   * - MODE write accepted to busy falling, for the mode already current
+     - 8 to 12 cycles of clk_cfg
+   * - age of the STATUS mode and next_row fields, change in the core to the completion of a read that shows it
+     - at most 10 cycles of clk_cfg
+   * - weight_req_ready rising at the end of an update or drain pass, to busy falling
+     - at most 14 cycles of clk_cfg
+   * - rst_core_n rising to STATUS core_reset reading 0
+     - at most 7 cycles of clk_cfg
    * - change from fill to idle or accumulate, last edge with fill_ready = 1 to the first with weight_req_ready = 1
      - 3 cycles, or 4 after a beat accepted at that edge

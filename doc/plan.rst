@@ -174,7 +174,7 @@ gate's nearest leaf buffer, so that it is clocked at the leaf level with its
 bank registers and its pin wire, up to 50 um long, loads no register leaf.
 
 Trunk nets (those that drive only buffers and gates) use a rule of double
-width and double spacing. Leaf nets to register clock pins use the default
+spacing at the minimum width. Leaf nets to register clock pins use the default
 rule, because double-width wires cannot reach the M1 clock pins of the
 7.5-track cells without breaking the M2 spacing rules. clk_cfg is a small
 tree of its own at the west edge.

@@ -77,10 +77,7 @@ test_mode the synchronizers are bypassed.
      - core_reset_in_cfg
      - wue_register_file
 
-rst drives the reset of every core flop straight from its synchronizer. If the
-layout cannot meet timing on that net, one register for each unit may be
-added behind the synchronizer. The extra clk_core cycle is covered by the
-minimum reset length of 32 ns. Bank contents are kept through a core reset,
+rst drives the reset of every core flop straight from its synchronizer. Bank contents are kept through a core reset,
 because the reset is synchronous and every client drives its requests from
 registers that the reset clears.
 

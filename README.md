@@ -59,7 +59,7 @@ the record file.
 | spare cells | 1 to 3% of the cells, every register within 25 um of a group | 1,026 (1.61%), every register within 21.0 um | release_10 (own check), CI |
 | ECO route | changed nets only, at most 10 minutes | no route needed in release_10; 18 nets in 0.9 minutes and a 2.0-minute clean-up on release 1.3's change, no other wire changed | eco_route_2, eco_route_3 |
 | accumulate throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (one row per cycle) | bench run workload |
-| update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (512 + 20 cycles a pass) | bench run workload |
+| update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s inside a pass (one row per cycle); 3,273.5 Mparam/s over a pass of 532 cycles | bench run workload |
 | accumulate latency | at most 8 cycles | held by the RTL assertion in all twelve runs and by the pipeline model | bench, make model |
 | cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 63,825 placed with hold buffers, delay cells and 1,026 spares | release_10 |
 | outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_10 |
