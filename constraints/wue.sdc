@@ -175,6 +175,11 @@ if {$wue_mode eq "flow"} {
     # A reset pin reaches the register port outputs only through the test
     # bypass, which the shift mode times at its own period.
     set_false_path -setup -from $reset_inputs -to $register_outputs
+    # test_mode reaches the core handshake outputs, which are gated with the
+    # core reset, only through the reset bypass. It is held at 0 in operation
+    # and timed at the shift period by the shift mode, while here its test
+    # input delay and the outputs' budget leave no time for the path.
+    set_false_path -setup -from [get_ports test_mode] -to [get_ports {grad_ready fill_ready weight_req_ready weight_rsp_valid drain_valid}]
 }
 
 # derates
