@@ -10,7 +10,7 @@ Views
 
 ``make views`` writes the hand-off views of the recovered block, the one
 handed off, into build/views/. None of them is kept in the repository,
-because each is built from it. The views of run release_10 (release 1.4)
+because each is built from it. The views of run release_12 (release 1.5)
 come from the recovered block that passed sign-off with the release bars
 (see the README).
 
@@ -93,8 +93,8 @@ asynchronous pins, sampled by synchronizers in each clock domain, and must be
 held for at least 32 ns.
 
 The block is timed alone, with a BUFx4 driving each input pin and clk_core
-entering at its pin. Inside it, hold at FF is 8.1 ps at the worst on the
-delivered (recovered) block in run release_10, and 22.4 ps or more at any
+entering at its pin. Inside it, hold at FF is 10.0 ps at the worst on the
+delivered (recovered) block in run release_12, and 20.8 ps or more at any
 SRAM input. Outside the SRAM inputs that is 5 ps of repair margin on top of the
 8 ps of hold uncertainty (doc/plan.rst, Hold margin). A chip that times the
 block flat, with its own clock driver and its own parasitics at the pins,
@@ -126,7 +126,7 @@ XOR2x2 and XNOR2x2, and two SDFHx1 flops. Every input is tied low by one of
 the group's two TIELOx1 cells (``spare_gNN_tie_gates`` on net
 ``spare_gNN_low_gates``, ``spare_gNN_tie_flops`` on net
 ``spare_gNN_low_flops``), and every output is open. The flops' clock pins
-are on the clk_cfg tree in the two groups beside the register file and on
+are on the clk_cfg tree in the groups beside the register file and on
 the clk_core tree elsewhere, and the flops are on no scan chain. A fix in
 metal cuts the branch of the tie net to the inputs it uses and routes the
 new connections, and the cells, the tie cells and every other wire stay as

@@ -367,7 +367,7 @@ The flops are not, because the tree builder stops at a dont_touch sink
 fix must be clocked with the skew of the registers around it, and a clock
 pin tied off would need a new clock wire from a leaf, which changes that
 leaf's load and skew. The groups within half a pitch of the clk_cfg
-registers (two, beside the register file) take clk_cfg and the rest
+registers (beside the register file) take clk_cfg and the rest
 clk_core, so a fix in either domain has a flop at hand. The 114 spare flops
 add under 2% to the sinks. The builder gives some of them leaves of their
 own, which toggle every cycle, so they cost clock power beyond their count.

@@ -48,3 +48,5 @@ release_10 recovered,2474bff,sign-off of the recovered block (one make signoff f
 spare_trial_1,121c0cb,metal-only trial on release_10's recovered block (one spare buffer; 3 nets on M2 to M4; SIGNOFF PASS with --record),0.0100,0.0,0.0081,0,0,8483
 eco_route_4,77613f2 with the ECO route of the working tree,incremental route of the whole block on release 1.3's ECO change (stopped in the third pass with DRT-1231 on an untouched pin; 637 and 609 markers),,,,,637,
 release_11,c472a5b,make signoff of the gated core outputs (stopped at the ECO: base route setup -114.6 ps from test_mode to the gated outputs in the flow mode; resizer crash in the ECO setup repair),-0.1146,,,,,
+release_12,a1d3f4f,sign-off of the closed block (one make signoff from a clean checkout; only the record's exception coverage failed; --record then --release on its databases; release 1.5),0.0128,0.0,0.0061,0,0,8495
+release_12 recovered,a1d3f4f,sign-off of the recovered block (one make signoff from a clean checkout; only the record's exception coverage failed; --record then --release on its databases; release 1.5),0.0099,0.0,0.0100,0,0,8495

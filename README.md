@@ -8,95 +8,103 @@ that applies a momentum step with stochastic rounding to the BF16 moments and
 weights. It is one flat ASAP7 block at 850 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![recovered layout, run release_10](runs/release_10.png)
+![recovered layout, run release_12](runs/release_12.png)
 
-The picture is the routed and recovered block of run release_10: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge, and the 57 spare-cell groups as black frames.
+The picture is the routed and recovered block of run release_12: update lanes (green) to the west and in the weights and moments channel, accumulate unit (orange) in the gradient channel, fill and drain ports (violet) under the north pins, macros (blue) flush south, register file (red) at the west edge, and the 57 spare-cell groups as black frames.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 2474bff. All figures below come from run release_10:
-one `make signoff` of 2474bff in a clean clone with an empty build folder,
-which built every stage, passed its own checks and both sign-off runs with
-`--release`, and exited 0 after 103 minutes (runs/release_10.rst). Its
-`--release` runs compared the figures with release 1.3's record and passed.
-`--record` on its databases then wrote release 1.4's record into
-runs/signoff.csv.
+Release 1.5 is commit a1d3f4f. All figures below come from run release_12:
+one `make signoff` of a1d3f4f in a clean clone with an empty build folder,
+which built every stage and passed its own checks (runs/release_12.rst).
+Both `--release` runs passed every check except one item of the record:
+the exceptions cover 975 endpoints against 713 in release 1.4's record,
+because in shift mode rst_core_n now reaches the gradient skid buffer's
+data flops through the gated grad_ready, under the existing hold false path
+from clk_cfg to clk_core. `make signoff` therefore exited 2 after 136
+minutes. `--record` on its databases then wrote release 1.5's record into
+runs/signoff.csv, and `--release` on the same databases ended in SIGNOFF
+PASS on both blocks.
 
-It differs from release 1.3 in two ways. The base layers carry 57 groups of
-spare cells (1,026 RVT cells on a grid of about 21 x 19 um, doc/plan.rst,
-Spare cells), so that a late fix can be made in metal alone. The ECO routes
-only the nets whose pins changed and keeps every other wire of the base
-route, and its stage fails if any other net's wires change
-(runs/eco_route_2.rst, runs/eco_route_3.rst). On release 1.4's base the
-ECO's flavour swaps met both margins, so it added no cell and routed no
-net. A metal-only trial with one spare buffer, not released, is recorded in
-runs/spare_trial_1.rst. The RTL is unchanged. Release 1.3 (61c4f62, run
-release_9) stays buildable from its commit with `make signoff`, and so do
-1.2 (98fe161), 1.1 (ce42c36) and 1.0 (298abe6). Timing, power, IR and clock
-figures are the sign-off command's, with `--release`. SRAM timing rests on
-the macros' typical view and is an estimate. Commits after 2474bff change the
-metal-only trial's target and scripts (which `make signoff` does not run,
-and which the ECO uses only when it routes), one message of
-scripts/compare_wires.py, the layout picture, documents, run records and
-the record file.
+It differs from release 1.4 in the RTL and in two flow fixes. The five core
+handshake outputs (grad_ready, fill_ready, weight_req_ready, drain_valid and
+weight_rsp_valid) are gated with the core reset, so that no transfer happens
+at the edge at which the reset takes effect, which the locked testbench now
+checks. The flow-mode constraints drop the setup check from test_mode to
+those outputs, which only the reset bypass connects (run release_11 stopped
+at the ECO on it). The routed stages read the constraints again on the
+routed parasitics, so that port paths count from the register nearest the
+routed mean clock arrival, as at sign-off. The three port paths that release 1.4 left under the 5 ps hold
+margin are gone. Release 1.4 (2474bff, run release_10) stays buildable from
+its commit with `make signoff`, and so do 1.3 (61c4f62), 1.2 (98fe161),
+1.1 (ce42c36) and 1.0 (298abe6). The metal-only trial (`make spare-trial`,
+run spare_trial_1) was run at commit 121c0cb on release 1.4's databases and
+was not repeated on 1.5. Timing, power, IR and clock figures are the
+sign-off command's, with `--release`. SRAM timing rests on the macros'
+typical view and is an estimate. Commits after a1d3f4f change only run
+records, the record file, the layout picture, documents and the README.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars | release_10 |
-| clk_core at SS, setup | 1.176 ns (850 MHz), and +12 / +10 ps kept for release 1.4 | +0.013 / +0.010 ns | release_10 |
-| hold at SS, TT, FF | 0 ns | +0.005 / +0.008 ns worst; SRAM inputs 20.5 / 22.4 ps at FF, the least of any corner | release_10 |
-| routed hold margin outside the SRAM inputs | 5 ps | **missed on the closed block**: 4.81, 4.87 and 4.99 ps at three port paths; recovered block 8.1 ps | release_10 |
-| shift mode (100 MHz) | setup and hold met | +3.66 / +3.61 ns setup, hold as in func | release_10 |
-| clock-pin slew at TT | 60 ps | 36.4 / 36.3 ps | release_10 |
-| port register skew, clk_core | 5% of the period or 30 ps | 30 ps against 58.8 ps | release_10 |
-| data-pin slew | Liberty's 320 ps | met (electrical check) worst at SS | release_10 |
-| routing | no violation | 0 / 0 | release_10 |
-| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_10 |
-| static IR drop | 2% per rail (14 mV) | 1.14% VDD at 61.5 mW | release_10 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 27.9%, RVT 49.6% before; SLVT 7.2%, RVT 87.9% after | release_10 (own check) |
-| leakage at TT | recovered | 0.994 mW before, 0.834 mW after | release_10 |
-| hold buffers, tree and global route | at most 1,600 | 1,199 + 48 = 1,247 | release_10 |
-| spare cells | 1 to 3% of the cells, every register within 25 um of a group | 1,026 (1.61%), every register within 21.0 um | release_10 (own check), CI |
-| ECO route | changed nets only, at most 10 minutes | no route needed in release_10; 18 nets in 0.9 minutes and a 2.0-minute clean-up on release 1.3's change, no other wire changed | eco_route_2, eco_route_3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, with the release bars on release 1.5's record | release_12 |
+| clk_core at SS, setup | 1.176 ns (850 MHz) | +0.013 / +0.010 ns (recovery keeps 10 ps and ended at 9.9 ps) | release_12 |
+| hold at SS, TT, FF | 0 ns | +0.006 / +0.010 ns worst; SRAM inputs 20.7 / 20.8 ps at FF, the least of any corner | release_12 |
+| routed hold margin outside the SRAM inputs | 5 ps | 6.1 / 10.0 ps | release_12 |
+| shift mode (100 MHz) | setup and hold met | +3.71 / +3.60 ns setup, hold as in func | release_12 |
+| clock-pin slew at TT | 60 ps | 27.5 / 27.3 ps | release_12 |
+| port register skew, clk_core | 5% of the period or 30 ps | 37 ps against 58.8 ps | release_12 |
+| data-pin slew | Liberty's 320 ps | met (electrical check) worst at SS | release_12 |
+| routing | no violation | 0 / 0 | release_12 |
+| DRC, LVS | no class of error beyond a stock block's | pass / pass | release_12 |
+| static IR drop | 2% per rail (14 mV) | 1.14% VDD at 61.4 mW | release_12 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 27.7%, RVT 49.8% before; SLVT 6.6%, RVT 88.7% after | release_12 (own check) |
+| leakage at TT | recovered | 0.993 mW before, 0.830 mW after | release_12 |
+| hold buffers, tree and global route | at most 1,600 | 1,166 + 96 = 1,262 | release_12 |
+| spare cells | 1 to 3% of the cells, every register within 25 um of a group | 1,026 (1.60%), every register within 21.0 um | release_12 (own check), CI |
+| ECO route | changed nets only, at most 10 minutes | no route needed in release_12; 18 nets in 0.9 minutes and a 2.0-minute clean-up on release 1.3's change, no other wire changed | eco_route_2, eco_route_3 |
 | accumulate throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s (one row per cycle) | bench run workload |
 | update throughput | at least 3,400 Mparam/s | 3,401.4 Mparam/s inside a pass (one row per cycle); 3,273.5 Mparam/s over a pass of 532 cycles | bench run workload |
 | accumulate latency | at most 8 cycles | held by the RTL assertion in all twelve runs and by the pipeline model | bench, make model |
-| cells | about 50,000 (ceiling 100,000) | 62,314 at synthesis, 25% over the estimate with LANES = 4; 63,825 placed with hold buffers, delay cells and 1,026 spares | release_10 |
-| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_10 |
-| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 54.8% after routing | CI, release_10 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_10 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | release_10 |
+| cells | about 50,000 (ceiling 100,000) | 62,328 at synthesis, 25% over the estimate with LANES = 4; 63,951 placed with hold buffers and 1,026 spares | release_12 |
+| outline | at most 27,463 um2 (234.36 x 117.18 um) | 27,462 um2, 234.36 x 117.18 um | release_12 |
+| starting utilization | 54% in a 2:1 outline | 53.8% (floorplan check), 54.8% after routing | CI, release_12 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | release_12 |
+| mutants | 85% of 30, 70% of 20 in control | 100% of all, 100% in control | release_12 |
 
-Release 1.4 against release 1.3, closed / recovered where the two differ:
+Release 1.5 against release 1.4, closed / recovered where the two differ:
 
-| figure | release 1.3 (release_9) | release 1.4 (release_10) |
+| figure | release 1.4 (release_10) | release 1.5 (release_12) |
 |---|---|---|
-| standard cells, spares apart | 62,980 | 62,799 |
-| spare cells | none | 1,026 (57 groups) |
-| cell area (um2), of it spares | 8,373.9 | 8,483.2, 122.2 |
-| utilization after routing | 54.3% | 54.8% |
-| leakage at TT, before / after recovery (mW) | 0.994 / 0.832 | 0.994 / 0.834, of it spares 0.12 uW |
-| workload power at TT, closed / recovered (mW) | 61.15 / 60.42 | 61.47 / 60.72 |
-| hold buffers, tree and global route (RSZ-0032) | 1,260 + 186 = 1,446 | 1,199 + 48 = 1,247 |
-| ECO cells added | 9 (4 repair, 5 delay cells), 247 swaps | 0, 86 swaps |
-| ECO detailed route | 40.4 min, every net | none needed |
-| nets rerouted by the ECO | all 63,255 | 0 |
-| setup at SS, closed / recovered (ps) | +16.8 / +10.1 | +12.8 / +10.0 |
-| hold at FF, closed / recovered (ps) | 8.3 / 10.3 | 4.9 / 8.1 |
-| worst SRAM input hold, any corner (ps) | 23.0 / 24.1 | 20.5 / 22.4 |
-| `make signoff` | 137.1 min | 103 min |
+| cells at synthesis | 62,314 | 62,328 |
+| standard cells, spares apart | 62,799 | 62,925 |
+| spare cells | 1,026 (57 groups) | 1,026 (57 groups) |
+| cell area (um2) | 8,483.2 | 8,494.7 |
+| utilization after routing | 54.8% | 54.8% |
+| leakage at TT, before / after recovery (mW) | 0.994 / 0.834 | 0.993 / 0.830 |
+| workload power at TT, closed / recovered (mW) | 61.47 / 60.72 | 61.43 / 60.68 |
+| hold buffers, tree and global route (RSZ-0032) | 1,199 + 48 = 1,247 | 1,166 + 96 = 1,262 |
+| ECO cells added, swaps | 0, 86 | 0, 87 |
+| nets rerouted by the ECO | 0 | 0 |
+| setup at SS, closed / recovered (ps) | +12.8 / +10.0 | +12.8 / +9.9 |
+| hold at FF, closed / recovered (ps) | 4.9 / 8.1 | 6.1 / 10.0 |
+| worst SRAM input hold, any corner (ps) | 20.5 / 22.4 | 20.7 / 20.8 |
+| exceptions, endpoints they cover | 10, 713 | 10, 975 |
+| `make signoff` | 103 min | 136 min |
 
 ## Status
 
 Both the closed block (`signoff/wue.toml`) and the leakage-recovered block
 that is handed off (`signoff/wue_recovered.toml`) are **signed off** at
-release 1.4: one `make signoff` of 2474bff from a clean checkout with an
-empty build folder (run release_10) ended both `--release` runs in SIGNOFF
-PASS, lock and record included, passed its own checks and exited 0, with
-signoff/pending empty. `--record` on its databases then wrote the record of
-release 1.4. Releases 1.0 to 1.3 passed in runs release_1, release_3,
-release_4 and release_9. RTL freeze is declared at commit c96497b, and the
-RTL has not changed since.
+release 1.5: one `make signoff` of a1d3f4f from a clean checkout with an
+empty build folder (run release_12) built both blocks and passed its own
+checks, and its `--release` runs failed only the record item of the
+exceptions' coverage, which the RTL change widened. `--record` on its
+databases wrote the record of release 1.5, and `--release` on the same
+databases then ended in SIGNOFF PASS on both blocks, lock and record
+included, with signoff/pending empty. Releases 1.0 to 1.4 passed in runs
+release_1, release_3, release_4, release_9 and release_10. RTL freeze was
+declared at commit c96497b. The RTL has changed since only at 1fc44d2,
+where the five core handshake outputs were gated with the core reset.
 
 Closed:
 
@@ -116,18 +124,32 @@ Closed:
   among the own checks
 - an ECO route that keeps every other wire, checked by
   scripts/compare_wires.py, which was seen to fail on a database with one
-  extra net changed (runs/eco_route_2.rst)
+  extra net changed (runs/eco_route_2.rst), and its scripts, with the
+  metal-only trial (`make spare-trial`), which ran at 121c0cb on release
+  1.4's databases
 - the hold survey and worst paths as committed scripts with make targets
-- one `make signoff` of the release commit from a clean checkout, exit 0
-  (release_10)
+- the core ports' behaviour at the edge at which the core reset takes
+  effect: no transfer there, checked by the locked testbench on RTL and on
+  the netlists
+- one `make signoff` of the release commit from a clean checkout
+  (release_12), with the record written again for the widened exceptions
 
 Known and not fixed:
 
-- On the closed block three port paths have 4.81 to 4.99 ps of hold, under
-  the routed margin of 5 ps, where the ECO's own timing read them as met.
-  The handed-off recovered block has 8.1 ps or more. The cause of the
-  difference between the flow's and sign-off's port timing was not found
-  (runs/release_10.rst).
+- `make signoff` of a1d3f4f exited 2, because the release bars compare
+  the exceptions' coverage with the previous record. A release that
+  changes what an exception covers needs `--record` before its
+  `--release` runs pass.
+- The testbench's mode change time check also takes a MODE write for the
+  mode already current and expects busy for at least 9 clk_cfg cycles,
+  while the interface allows 8 for such a write. A separate simulation of
+  the testbench with test=registers failed on it at a clk_cfg phase of
+  1.573 to 1.579 ns and 3.221 to 3.227 ns. The twelve runs use none of
+  those phases, and the testbench is locked.
+- The latency bounds of the STATUS fields, of busy after a pass and of
+  core_reset after the pin rises (doc/interface.rst, Latency figures) are
+  derived from the crossings and were met in a separate simulation at
+  random phases. No testbench check holds them.
 - Hold at FF outside the SRAM inputs is repaired to 5 ps on the routed
   block, not to 20 ps as in release 1.2. The margins are derived in
   doc/plan.rst (Hold margin).
@@ -143,8 +165,8 @@ Known and not fixed:
   pass with DRT-1231, on an untouched pin that keeps its access point in the
   database. What the router's worker lacks there was not found. The ECO no
   longer routes that way.
-- Setup at SS has 12.8 ps on the closed block and 10.0 ps on the recovered
-  one (the margin that recovery keeps).
+- Setup at SS has 12.8 ps on the closed block and 9.9 ps on the recovered
+  one. Recovery keeps 10 ps and ended 0.1 ps under it, with a warning.
 - SRAM timing comes from the macros' typical view alone, with a derate, and
   is an estimate at the slow and fast corners.
 - DRC runs the deck on 58 of the 288 windows that the sign-off command draws.
@@ -186,7 +208,7 @@ Icarus Verilog and rumur (Debian package).
 | `make eco`, `make recover` | the ECO (swaps, then delay cells and a route of the changed nets alone where needed, swaps on the new route's parasitics) and leakage recovery stages on the routed block, each with its final report and GDS |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist, one SDC per mode, per-Vt cell counts before and after recovery and the list of spare cells, into build/views |
 | `make eco-wires` | compares every signal net's wires of the ECO with the base route, and fails on a net off the changed pins with other wires (run by `make eco`) |
-| `make spare-trial` | the metal-only trial on the recovered block: a spare buffer on the net of a hold endpoint, routed on M2 to M4, judged by `signoff/wue_spare_trial.toml`; not released |
+| `make spare-trial` | the metal-only trial on the recovered block: a spare buffer on the net of a hold endpoint, routed on M2 to M4, judged by `signoff/wue_spare_trial.toml`; not released, and last run at 121c0cb on release 1.4's databases (run spare_trial_1) |
 | `make hold-survey`, `make worst-paths` | the hold survey's tables (runs/hold_survey.rst) and the five worst setup paths at SS and hold paths at FF per mode, from the flow folder in `SURVEY_FLOW` |
 | `make signoff` | the whole flow from a clean checkout through ECO and recovery to GDS and views, both sign-off runs with `--release`, and the project's own scripts |
 
