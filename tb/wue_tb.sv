@@ -7,6 +7,7 @@ module wue_tb;
   localparam int ACCUMULATE_LATENCY = 8;
   localparam int UPDATE_OVERHEAD = 20;
   localparam int CHANGE_LATENCY_MIN = 9;
+  localparam int CURRENT_LATENCY_MIN = 8;
   localparam int CHANGE_LATENCY_MAX = 12;
   localparam int FILL_RESET_EDGES = 2;
   localparam real RESET_MIN_NS = 32.0;
@@ -1041,6 +1042,7 @@ module wue_tb;
   bit request_timed = 1'b0;
   real mode_written_at = 0.0;
   bit change_timed = 1'b0;
+  int change_minimum = CHANGE_LATENCY_MIN;
 
   // no transfer offered or in flight, except fill beats in fill mode
   function automatic bit change_time_defined(input real now);
@@ -1088,6 +1090,7 @@ module wue_tb;
       fail($sformatf("MODE write of %0d not acknowledged", code));
     reg_mode = code;
     mode_written_at = cfg_completed_at;
+    change_minimum = code == request_old ? CURRENT_LATENCY_MIN : CHANGE_LATENCY_MIN;
     change_timed = completed && (code == MODE_IDLE || code == MODE_ACCUMULATE || code == MODE_FILL)
                    && change_time_defined($realtime);
   endtask
@@ -1113,7 +1116,7 @@ module wue_tb;
       elapsed = int'((cfg_completed_at - mode_written_at) / CFG_PERIOD_NS);
       if (change_timed && status[BUSY] && elapsed >= CHANGE_LATENCY_MAX + 2)
         fail($sformatf("busy still 1 %0d cycles after the MODE write of %0d", elapsed, request_code));
-      if (change_timed && !status[BUSY] && elapsed <= CHANGE_LATENCY_MIN + 1)
+      if (change_timed && !status[BUSY] && elapsed <= change_minimum + 1)
         fail($sformatf("busy 0 only %0d cycles after the MODE write of %0d", elapsed, request_code));
 
       if (status[REFUSED] || status[ABORTED] || status[CORE_RESET])
