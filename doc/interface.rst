@@ -518,7 +518,7 @@ Latency figures
      - at most 10 cycles of clk_cfg
    * - weight_req_ready rising at the end of an update or drain pass, to busy falling
      - at most 14 cycles of clk_cfg
-   * - rst_core_n rising to STATUS core_reset reading 0
+   * - rst_core_n rising, or rst_cfg_n rising if that is later, to STATUS core_reset reading 0
      - at most 7 cycles of clk_cfg
    * - change from fill to idle or accumulate, last edge with fill_ready = 1 to the first with weight_req_ready = 1
      - 3 cycles, or 4 after a beat accepted at that edge

@@ -68,7 +68,7 @@ The following checks are active in every run.
    * - mode request
      - every STATUS read after a MODE write is busy 1 with done 0 or busy 0 with done 1, the mode field is the old, the requested or the final mode, next_row does not go back during a pass and is 0 at its end
    * - mode change time
-     - after a MODE write of idle, accumulate or fill with no transfer offered or accepted in the 8 cycles before it, or from fill mode with fill beats offered, every STATUS read that completes 10 or fewer clk_cfg cycles after the write shows busy 1, and every one that completes 14 or more cycles after it shows busy 0. These are the latency figures of 9 and 12 cycles plus one and two, because a read returns the state from before the edge that first sees it. The check also takes a write for the mode already current, whose busy may fall after 8 cycles, so it fails at the few clock phases that give 8 (a separate simulation of the testbench with test=registers failed at a clk_cfg phase of 1.573 to 1.579 ns and 3.221 to 3.227 ns). The runs below use none of them.
+     - after a MODE write of idle, accumulate or fill with no transfer offered or accepted in the 8 cycles before it, or from fill mode with fill beats offered, every STATUS read that completes 10 or fewer clk_cfg cycles after the write shows busy 1, and every one that completes 14 or more cycles after it shows busy 0. These are the latency figures of 9 and 12 cycles plus one and two, because a read returns the state from before the edge that first sees it. For a write of the mode already current the check allows 8 cycles, so that only reads that complete 9 or fewer cycles after it must show busy 1.
    * - change from fill
      - when fill_ready falls without a core reset and the request is idle or accumulate, weight_req_ready is 0 until L + 3 and 1 at L + 3, or 0 until L + 4 and 1 at L + 4 when a beat was taken at L, the last edge with fill_ready = 1
    * - reset

@@ -140,16 +140,11 @@ Known and not fixed:
   the exceptions' coverage with the previous record. A release that
   changes what an exception covers needs `--record` before its
   `--release` runs pass.
-- The testbench's mode change time check also takes a MODE write for the
-  mode already current and expects busy for at least 9 clk_cfg cycles,
-  while the interface allows 8 for such a write. A separate simulation of
-  the testbench with test=registers failed on it at a clk_cfg phase of
-  1.573 to 1.579 ns and 3.221 to 3.227 ns. The twelve runs use none of
-  those phases, and the testbench is locked.
 - The latency bounds of the STATUS fields, of busy after a pass and of
-  core_reset after the pin rises (doc/interface.rst, Latency figures) are
-  derived from the crossings and were met in a separate simulation at
-  random phases. No testbench check holds them.
+  core_reset after the reset pins rise (doc/interface.rst, Latency
+  figures) are derived from the crossings. A separate simulation at random
+  phases met them, with rst_core_n as the later pin; the bound from
+  rst_cfg_n rising later is derived only. No testbench check holds them.
 - Hold at FF outside the SRAM inputs is repaired to 5 ps on the routed
   block, not to 20 ps as in release 1.2. The margins are derived in
   doc/plan.rst (Hold margin).
