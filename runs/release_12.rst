@@ -228,6 +228,20 @@ the capture clock 12 ps early. Next to try there is a few ps of useful
 skew on those sum registers. The worst hold paths are one- and two-cell
 paths, most of them into scan inputs, with 4 to 43 ps of capture skew.
 
+Sign-off again with the testbench from the lock
+-----------------------------------------------
+
+The locked testbench was replaced at d9f2b22: its mode change time check
+allows 8 clk_cfg cycles for a MODE write of the mode already current. At
+commit ee1f741, ``--release`` on this run's databases, each configuration
+with its own output folder, passed on both blocks with the bench at 16 of
+16, the record at 17 of 17 and the same figures::
+
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wue: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wue_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 

@@ -42,7 +42,11 @@ run spare_trial_1) was run at commit 121c0cb on release 1.4's databases and
 was not repeated on 1.5. Timing, power, IR and clock figures are the
 sign-off command's, with `--release`. SRAM timing rests on the macros'
 typical view and is an estimate. Commits after a1d3f4f change only run
-records, the record file, the layout picture, documents and the README.
+records, the record file, the layout picture, documents, the README and
+the testbench, which was copied from the lock at d9f2b22 (the mode change
+time check allows 8 cycles for a write of the mode already current). At
+ee1f741, `--release` on run release_12's databases again ended in SIGNOFF
+PASS on both blocks, with the bench at 16 of 16 and the same figures.
 
 | target | specification | measured (closed / recovered) | run |
 |---|---|---|---|
